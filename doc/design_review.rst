@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was worked through case by case against the requirements: normal
+operation, limits, errors and mode changes, and the timing and power budgets.
+Each row gives the case that failed, how serious it was, what the plan does
+about it, and the test or run that covers it. Where a case is covered by a
+run that has not passed yet, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The RLS update needed about 340 products, 78 of them scaling P by
+       1/lambda. With the dependent chain and 20-entry banks it took 103 to
+       106 cycles, so 468 updates per timeslot needed about 48,200 cycles.
+     - Serious
+     - P is kept as s times Q with one scalar s. Each entry takes one product
+       and the 1/lambda scaling falls on s, with a doubling shift at
+       write-back when s reaches 2. About 265 products and 85 cycles.
+     - The cycle-by-cycle schedule in the plan, the model's schedule test at
+       4, 5 and 6 multipliers, the RTL assertion on the update window, and
+       the bench's ``slot_cycles`` figure.
+   * - The trellis releases decisions D symbols late, so in the slot of
+       symbol n only e(n-D) existed while the gain was k(n). Every
+       decision-directed update mixed two symbols.
+     - Serious
+     - The RLS runs D = 4 symbols behind the filter on x(n-D), re-read from
+       the burst buffer into a lag window, so gain and error belong to one
+       symbol.
+     - Model test of falling residual energy with an interferer; the bench's
+       bit-exact workload run.
+   * - A write-one-to-clear lasted one ``axi_clk`` cycle, two ``clk`` edges.
+       A flag set at the first edge was cleared at the second.
+     - Serious
+     - The clear acts in exactly one ``clk`` cycle, and a set in either
+       ``clk`` cycle of the write leaves the flag set.
+     - Bench run ``w1c``.
+   * - With a 4-tap target, symbols 61 to 63 depend on data bits 58 to 60,
+       and symbols 0 to 2 on bits before the burst.
+     - Moderate
+     - Training runs on midamble symbols 64 to 86. The halves run over
+       symbols 3 to 63 and 87 to 147 from states fixed by known bits.
+     - Model burst schedule; model test on a known channel.
+   * - Rows in the north and south macro gaps and at the row ends had no
+       met4 straps, so met5 could not reach their met1 rails.
+     - Moderate
+     - Met4 straps over every standard-cell area.
+     - Floorplan check in CI (every row reaches met5) and the flow's supply
+       check.
+   * - Asserting one domain's reset just before a strobe or clear changed
+       the other domain's inputs between edges.
+     - Moderate
+     - Every flop whose output crosses to the other clock takes a reset that
+       asserts on its own clock edge. Port handshakes are still cleared
+       asynchronously.
+     - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both``.
+   * - A strobe held high for two cycles started two timeslots and threw
+       away a whole one.
+     - Moderate
+     - The strobe is taken on its rising edge, and a strobe within half a
+       timeslot of the last accepted one is ignored and flagged.
+     - Bench run ``strobe``.
+   * - AXI accesses to the core's status were accepted while the core was
+       in reset.
+     - Moderate
+     - Status accesses wait until the core reset has ended. Configuration
+       registers stay accessible.
+     - Bench run ``reset_core``.
+   * - The cell value of 76,000 was read as twice the planned size.
+     - Not adopted
+     - The planned size stays 38,000 placed cells. The value is a ceiling on
+       synthesis, because synthesis settings alone move the count by half.
+     - Placed cell count in every run record.
+   * - Choosing the multiplier count by size was read as adding logic to
+       reach a size.
+     - Not adopted
+     - The multiplier count is the sizing parameter within the accepted 4 to
+       6, and the schedule fits the slot at each value.
+     - Model schedule test at 4, 5 and 6 multipliers.
