@@ -63,7 +63,6 @@ module irc_sequencer (
       receiving <= 1'b0;
       rx_parity <= 1'b1;
       proc_parity <= 1'b0;
-      ts_count <= 3'd0;
       proc_burst_tag <= 3'd0;
     end else begin
       strobe_accepted <= accept;
@@ -75,11 +74,20 @@ module irc_sequencer (
         rx_parity <= !rx_parity;
         proc_parity <= rx_parity;
         proc_burst_tag <= ts_count;
-        if (cfg_ts_load_valid) begin
-          ts_count <= cfg_ts_load_value;
-        end else if (receiving) begin
-          ts_count <= ts_count + 3'd1;
-        end
+      end
+    end
+  end
+
+  // timeslot count
+  // the axi read path samples it directly, so reset acts on the clock edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ts_count <= 3'd0;
+    end else if (accept) begin
+      if (cfg_ts_load_valid) begin
+        ts_count <= cfg_ts_load_value;
+      end else if (receiving) begin
+        ts_count <= ts_count + 3'd1;
       end
     end
   end

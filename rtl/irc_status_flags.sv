@@ -1,0 +1,39 @@
+module irc_status_flags (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [3:0] flag_set,
+  input  logic       clear_toggle,
+  input  logic [3:0] clear_mask,
+  input  logic       ts_load_taken,
+  output logic [3:0] flags,
+  output logic       ts_load_taken_late,
+  output logic       core_reset_active
+);
+
+  logic       clear_seen;
+  logic [3:0] clear;
+
+  // one clk cycle per toggle
+  assign clear = (clear_toggle != clear_seen) ? clear_mask : 4'd0;
+
+  // no reset: tracking the toggle through a core reset keeps a stale mask from clearing again after it
+  always_ff @(posedge clk) begin
+    clear_seen <= clear_toggle;
+  end
+
+  // read by axi_clk, synchronous reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flags <= 4'd0;
+      ts_load_taken_late <= 1'b0;
+    end else begin
+      flags <= flag_set | (flags & ~clear);
+      ts_load_taken_late <= ts_load_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset_active <= !rst_n;
+  end
+
+endmodule
