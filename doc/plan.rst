@@ -339,3 +339,206 @@ shifting the window at cycle 11. The filter forms y(n) = sat16((sum of
 w_i x_i) >>> 20) on one radix-4 Booth 24 by 16 multiplier with a carry-save
 tree and a carry-save accumulator. It reads w in cycles 17 to 28, and y is
 valid with a one-cycle pulse in cycle 40.
+
+Trellis
+-------
+
+The trellis runs in LEFT and RIGHT slots only. A state after symbol n is the
+bit triple (b(n), b(n-1), b(n-2)), and a branch carries the hypothesis
+
+.. math::
+
+   s = h_0 c(n) + h_1 c(n-1) + h_2 c(n-2) + h_3 c(n-3)
+
+The 16 hypotheses are built once a burst after the channel estimate, in 33
+cycles on one 18-bit adder. The table holds S_p = floor(s / 128) for the 8
+hypotheses with b(n) = 0, and the hypotheses with b(n) = 1 are their
+negatives.
+
+Metrics
+~~~~~~~
+
+The branch metric is the one's-complement magnitude of floor(y / 128) - S,
+limited to 127. One metric unit is therefore 128 LSB of y. Path metrics are 9
+bits, saturate at 511, and are normalized every symbol by subtracting the
+minimum, so a live state stays at or below 381. The value 511 marks a pruned
+state. The flush symbols 148 to 150 have a branch metric of 0.
+
+For each state the add-compare-select takes diff = (pm1 + bm1) - (pm0 +
+bm0) and chooses the odd predecessor when diff is negative, so ties keep the
+even one. The reliability of the choice is delta = min(ones(diff) >> 2, 31),
+so one soft LSB is 4 metric units, or 512 LSB of y.
+
+Known bits
+~~~~~~~~~~
+
+At the first symbol of a half, the start state has metric 0 and the others
+511. LEFT starts from the tail bits 0 to 2 and RIGHT from midamble bits 84 to
+86. A known bit b(n) (LEFT 61 to 66, RIGHT 145 to 150) prunes the states with
+the other newest bit. A known b(n-3) fixes the choice and gives delta = 31,
+so that a pruned competitor cannot lower the reliabilities of the data bits
+before it.
+
+Soft output
+~~~~~~~~~~~
+
+Each state keeps a register-exchange survivor of depth 7: bits and 5-bit
+reliabilities for symbols n-3 to n-6, with the newest entry taking the choice
+and delta. Older entries take the survivor's values, updated by the max-log
+rule: where the two paths' bits differ, L = min(L, delta), and where they
+agree, L = min(L, delta + L of the competitor). After each symbol the state
+with the lowest metric (the lowest index on a tie) gives the decision for
+symbol n-4 and the soft bit for symbol n-6, +L for bit 0 and -L for bit 1,
+so soft bits lie in -31 to +31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work in the slot of symbol n
+   * - 40
+     - Take y. At the first symbol of a half, load the start metrics.
+   * - 41 to 49
+     - Branch metrics, two a cycle, and their pair differences
+   * - 50
+     - Add-compare-select for the 8 states
+   * - 51
+     - Register exchange
+   * - 51 to 58
+     - Minimum and best state
+   * - 59
+     - Outputs load, normalization starts
+   * - 60
+     - Decision of n-4 and soft bit of n-6 valid
+
+With the level shift, a noiseless burst whose taps sum to about 8,000 gives
+soft magnitudes near 30, and one near 4,000 gives about 14.
+
+Regenerator
+-----------
+
+The regenerator forms the RLS target d(m) = h_0 c(m) + h_1 c(m-1) + h_2 c(m-2)
++ h_3 c(m-3) exactly in 18 bits, one tap a cycle from cycle 57, and loads d
+with a one-cycle valid in cycle 64. In TRAIN, m = n and the symbols are the
+known midamble bits. In LEFT and RIGHT, m = n-4 and the symbols come from a
+history of decisions that is preloaded at the first symbol of the half with
+the known start bits. d is valid in every TRAIN slot and in the LEFT and RIGHT
+slots with a decision, that is from symbol 7 and from symbol 91 on.
+
+It also sums the magnitude of each update's error over the burst, saturating
+at 32 bits, and copies the sum into the carrier's ``RESIDUAL`` register at the
+end of the burst.
+
+RLS engine
+----------
+
+The inverse covariance P is 12 by 12 and symmetric. It is kept as P = s Q,
+with the 78 entries of Q in flip-flops and one scalar. The engine stores
+sinv = 1/s in (1/2, 1] instead of s, because that keeps both scalar products
+out of the dependent chain and needs no reciprocal of lambda. With the
+regressor x = x(n-L), the target d = d(n-L) and the forgetting factor lambda,
+one update is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Operation
+   * - Decay
+     - decay = lambda sinv
+   * - Projection
+     - v = Q x, and x'Q x
+   * - Normalized gain denominator
+     - beta = decay + x'Q x (that is alpha / s)
+   * - Reciprocal
+     - r = 1 / beta, from a leading-one normalization, a 64-entry seed table
+       and two Newton-Raphson steps factored as r0 (1 + e0)(1 + e0^2)
+   * - Gain
+     - g = r v (the Kalman gain k)
+   * - Error, with the weights before this update
+     - e = d - ((w . x) >>> 20)
+   * - Weights
+     - w = w + g e
+   * - Covariance
+     - Q = Q - g v'
+   * - Scalar
+     - sinv = decay. When decay falls to 1/2 or below, sinv = 2 decay and
+       every entry of Q is doubled at its write-back.
+
+The doubling keeps s below 2 with one shift, so no entry is ever multiplied
+by 1/lambda. lambda must be at least 0.5, so that one doubling an update is
+enough. The error uses the current weights, so a run of updates that follows a
+sudden change does not apply the same stale error several times.
+
+Banks
+~~~~~
+
+The entries are split into M banks, one for each multiplier lane. Each bank is
+a ring that rotates one entry past its lane's multiplier at a time, and the
+updated entry is written back at the tail of the same ring, so no entry is
+selected by a wide multiplexer and no write-back crosses banks. Each entry
+(i, j) is owned by one of its indices. At M = 4 and 6 the pair goes to j when
+j - i is at most 5 and to i otherwise, and the lane is the owner modulo M. At
+M = 5 a fixed 66-bit orientation table balances the banks. The banks are
+clock-gated when they do not rotate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - M
+     - Bank depths
+   * - 4
+     - 20, 20, 19, 19
+   * - 5
+     - 16, 16, 16, 15, 15
+   * - 6
+     - 13 each
+
+Q x is formed in two passes over each ring. Pass A multiplies each entry by
+the owner's x and sums across lanes through a product tree, and pass B
+multiplies it by the other index's x into the owning lane's accumulator.
+Diagonal entries take half weight in each pass, so x'Q x = 2 x'h is exact
+between the passes and the reciprocal chain runs during pass B.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Quantity
+     - Format
+     - Reason
+   * - Q
+     - 24 bits, /2^12
+     - Range of 2,048. The largest entry seen on bursts with an interferer
+       10 to 20 dB above noise is 361, and 2^-12 keeps a relative error of
+       1e-4 in signal directions.
+   * - Q0
+     - 64
+     - Seed regularization of about one to three samples of x energy, which
+       decays with lambda^n
+   * - v, g
+     - 24 bits, /2^16
+     - Saturated in place
+   * - beta
+     - 45 bits, /2^31
+     - Exact sum before the leading-one search
+   * - r
+     - 24 bits, /2^22, in (1/2, 1]
+     - Relative error about 2^-21 after two steps
+   * - sinv, decay
+     - 24 bits, /2^22
+     -
+   * - e
+     - 18 bits, sample units
+     - Saturating
+   * - w
+     - 24 bits, /2^20
+     - w' = sat((w 2^11 + g e) >>> 11)
+
+Every rounding is a floor (arithmetic shift) and every result saturates.
