@@ -50,10 +50,7 @@
   "bench": {
     "top": "irc_combiner_tb",
     "files": [
-      "tb/irc_combiner_tb.sv",
-      "tb/irc_scan_shift_tb.sv",
-      "tb/irc_xcheck_tb.sv",
-      "tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv"
+      "tb/irc_combiner_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -542,3 +542,112 @@ Formats
      - w' = sat((w 2^11 + g e) >>> 11)
 
 Every rounding is a floor (arithmetic shift) and every result saturates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+   * - ``clk``
+     - ``clk``
+     - 12.5 ns
+     - Core clock
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 25 ns
+     - Divided from the core clock outside the block, rising edges with
+       every second ``clk`` rising edge
+
+``axi_clk`` is defined at its port with the divided clock's phase, so paths
+between the two clocks are timed as synchronous and need no synchronizer.
+The AXI domain holds the handshake and the register file. The core copies
+the configuration at strobes and owns the status, which the AXI read path
+reads directly. Every flop whose output crosses to the other clock resets on
+its own clock edge, so no crossing path changes between edges. The setup and
+hold uncertainty between the two clocks includes the 0.25 ns that the
+integration notes allow between the two clock pins.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 50
+ns. Every flip-flop is a mux-D scan flop. The clock gates are
+``sky130_fd_sc_hd__sdlclkp_1`` cells with ``scan_en`` on their SCE pin, and
+``test_mode`` makes the reset synchronizer outputs follow the reset pins.
+There are eight chains: chains 0 to 6 hold the ``clk`` domain and chain 7 the
+``axi_clk`` domain, so no chain changes clock and no lockup latch is needed.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Budget at ss, 100 C, 1.60 V with 5% OCV
+   * - Register to register, ``clk``
+     - 12.5 ns less 0.375 ns uncertainty, about 10.5 ns of logic and wire
+       after clock-to-output and setup
+   * - SRAM read, macro capture to pair register
+     - Data valid after the falling edge plus the macro's clock-to-output
+       (0.48 ns typical with 10% derate), then about 5 ns to the pair
+       register
+   * - Pair register to staging register
+     - Up to 1.3 mm of wire and one mux in a full cycle
+   * - ``smp_*`` to the input register
+     - 12.5 ns less the 4.4 ns input delay
+   * - Output register to ``sb_*``
+     - 12.5 ns less the 6.8 ns output delay, into 30 fF
+   * - ``s_axi_*``
+     - 10 ns input and output delay on the 25 ns period
+   * - ``clk`` to ``axi_clk`` and back
+     - One 12.5 ns cycle, less the 0.25 ns pin skew allowance on setup and
+       hold
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - 20 ns input and output delay on the 50 ns period
+
+A full adder or a 4:1 mux takes about 1.2 ns at the slow corner, so every
+adder longer than a few bits is written as carry-save or carry-select
+logic, and each 24 by 24 multiplier is two stages. Scan muxes, clock gates
+and 5% OCV are in every figure from the first placement.
+
+Floorplan
+---------
+
+One 256x32 macro is 479.78 by 397.5 um, 190,713 um2, so the eight macros are
+1,525,700 um2. The first full synthesis gave 408,661 um2 of standard cells
+(run ``synth-full-1`` in the run records). At 46% starting utilization the
+core is (408,661 + 1,525,700) / 0.46 = 4.21 mm2, which at 1.5 to 1 is about
+2,512 by 1,674 um. The outline is computed from the synthesized area by the
+floorplan script and fixed at RTL freeze.
+
+The macros stand in two rows that face a central band. The north row holds
+the main antenna's regions in R0, so their port 0 pins face south. The south
+row holds the diversity antenna's regions mirrored (MX), so their pins face
+north. In each row the even-timeslot pair is on the west and the
+odd-timeslot pair on the east, with 60 um between the macros of a pair and
+about 380 um at the centre. One row spans 4 x 479.78 + 2 x 60 + 380 = 2,419
+um, which leaves strips of about 45 um at each end of a 2,512 um core. The
+band between the rows is about 1,674 - 2 x 397.5 = 879 um high. The AXI pins
+and registers use the north gap, and the clock, reset and scan pins the
+south gap. Macros sit flush with the core edge, so no short rows appear
+beside them, and each row's top edge lies 0.8 um above a multiple of 6.9 um.
+
+Data flows west to east through the band. The input register and write
+addressing sit at the west edge. Each pair read register sits at its pair's
+data pins. The staging registers, filter, RLS engine and training unit sit at
+the band centre, where reads from the west and east pairs meet. The trellis
+and regenerator sit east of centre and the output register at the east edge.
+Soft placement blockages keep the channels between the macros of a pair free
+of logic.
+
+Signals are routed on met1 to met4. The grid has met1 rails, met4 straps over
+every standard-cell area (the band, both gaps and the strips at the row
+ends) and met5 straps across the whole die, joined to the macros' met4 supply
+pins. The grid is fed at the west and east ends of the met5 straps. Static
+drop must stay within 3% of each rail at the typical corner, with each macro
+counted at 5 mW.

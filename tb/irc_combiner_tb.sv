@@ -113,7 +113,7 @@ module irc_combiner_tb;
   int    watchdog_edges = 400000;
   bit    finished = 0;
 
-  // resets: the pins are low while any source holds them
+  // reset sources
   bit core_reset_bench = 1;
   bit axi_reset_bench = 1;
   bit core_reset_case = 0;
@@ -174,7 +174,7 @@ module irc_combiner_tb;
     wait_edge(edge_number + count);
   endtask
 
-  // resets move at falling clk edges, so handshakes are sampled a little later
+  // resets move at falling clk edges, so handshakes are driven and sampled a little after them.
   task automatic axi_wait_pre();
     do begin
       @(negedge clk);
@@ -320,7 +320,7 @@ module irc_combiner_tb;
     end
     $fclose(file);
 
-    // resets, optional
+    // resets
     file = open_file({folder, "/resets.txt"}, 1);
     if (file != 0) begin
       line_number = 0;
@@ -362,7 +362,7 @@ module irc_combiner_tb;
     return 0;
   endfunction
 
-  // case player: checks the output loaded at each edge, then drives the next edge
+  // case player
   task automatic play_case();
     int stimulus_index;
     int expected_index;
@@ -404,7 +404,7 @@ module irc_combiner_tb;
         end
       end
 
-      // drive edge t + 1
+      // next edge
       if (t + 1 >= 0) begin
         core_reset_case = reset_held(t + 1, 0);
         axi_reset_case = reset_held(t + 1, 1);
@@ -451,7 +451,7 @@ module irc_combiner_tb;
     return output_mismatches == 0 && compared_bits > 0;
   endfunction
 
-  // strobe analysis of the stimulus
+  // strobe analysis
   typedef struct {
     int  t;
     bit  accepted;
@@ -751,7 +751,7 @@ module irc_combiner_tb;
     end
   endtask
 
-  // strobe and sample drive for runs without a case
+  // strobe and sample drive
   task automatic pulse_strobe(input int cycles = 1);
     @(negedge clk);
     smp_slot = 1;
@@ -770,7 +770,7 @@ module irc_combiner_tb;
     drive_idle();
   endtask
 
-  // check list for the case runs
+  // check list
   typedef enum int { CHECK_STATUS, CHECK_LEVEL } check_kind_t;
 
   typedef struct {
@@ -791,7 +791,7 @@ module irc_combiner_tb;
     checks.insert(k, c);
   endfunction
 
-  // status events from the stimulus
+  // status events
   typedef struct {
     int          t;
     logic [31:0] flag;
@@ -846,7 +846,7 @@ module irc_combiner_tb;
     end
   endfunction
 
-  // flags that must be set and that may be set for a read at edge read_edge after a clear at clear_edge
+  // events within 16 edges of a clear or read may or may not show; those between must.
   task automatic check_status_value(input logic [31:0] value, input int clear_edge, input int read_edge);
     logic [31:0] must;
     logic [31:0] maybe;
@@ -899,7 +899,7 @@ module irc_combiner_tb;
     return count < 0 ? 0 : count;
   endfunction
 
-  // level shift of each carrier for the timeslot received between two accepted strobes
+  // expected level shifts
   function automatic logic [31:0] predicted_level(int from, int to);
     int largest[3];
     int counts[3][2];
@@ -933,7 +933,7 @@ module irc_combiner_tb;
     return level;
   endfunction
 
-  // plays a case with status, count and level reads
+  // status, count and level reads
   task automatic monitor_case(input bit levels);
     logic [31:0] value;
     logic [1:0] response;
@@ -1019,7 +1019,7 @@ module irc_combiner_tb;
     if (level_checks == 0) report_error("no LEVEL value checked");
   endtask
 
-  // workload with latency figures
+  // workload and latency
   function automatic int slot_of_bit(int j);
     return j < 58 ? 33 + j : 39 + j;
   endfunction
@@ -1171,14 +1171,14 @@ module irc_combiner_tb;
     read_check(ADDRESS_CTRL, 32'h0, OKAY, " (byte 0)");
     write_check(ADDRESS_CTRL, 32'h00000001, 4'hF, OKAY);
 
-    // data before and after the address
+    // late data
     begin
       axi_write(ADDRESS_LAMBDA, 32'h00001357, 4'hF, write_response, write_edge, 3);
       if (write_response !== OKAY) report_error("write with late data: response");
       read_check(ADDRESS_LAMBDA, 32'h1357, OKAY, " (late data)");
     end
 
-    // read and write of one register in one cycle
+    // read and write in one cycle
     fork
       axi_write(ADDRESS_LAMBDA, 32'h00002468, 4'hF, write_response, write_edge);
       axi_read(ADDRESS_LAMBDA, value, read_response, read_edge, done_edge);
@@ -1215,7 +1215,7 @@ module irc_combiner_tb;
     write_check(ADDRESS_CTRL, 32'h1, 4'hF, OKAY);
     read_check(ADDRESS_STATUS, 32'h0, OKAY, " (after the first strobe)");
 
-    // early strobe leaves the count
+    // early strobe
     wait_edges(200);
     pulse_strobe();
     wait_edges(40);
@@ -1224,7 +1224,7 @@ module irc_combiner_tb;
     write_check(ADDRESS_STATUS, STATUS_EARLY, 4'hF, OKAY);
     read_check(ADDRESS_STATUS, 32'h0, OKAY, " (cleared)");
 
-    // a disabled timeslot is not processed
+    // disabled timeslot
     wait_edge(first_strobe + STROBE_GUARD + 100);
     pulse_strobe();
     wait_edges(40);
@@ -1247,7 +1247,7 @@ module irc_combiner_tb;
     read_check(ADDRESS_TSC, 32'h123, OKAY, what);
   endtask
 
-  // write-one-to-clear against a hardware set
+  // clear against a set
   task automatic run_w1c();
     logic [31:0] value;
     logic [1:0] response;
@@ -1281,7 +1281,7 @@ module irc_combiner_tb;
     write_check(ADDRESS_STATUS, STATUS_BAD_CARRIER, 4'hF, OKAY);
     read_check(ADDRESS_STATUS, 32'h0, OKAY, " (after a clear)");
 
-    // acceptance latency of an idle slave
+    // acceptance latency
     base = edge_number + 12;
     base = base + (base % 2);
     wait_edge(base - 3);
@@ -1294,7 +1294,7 @@ module irc_combiner_tb;
     write_latency = write_latency - base;
     note($sformatf("STATUS read accepted %0d edges and write %0d edges after valid", read_latency, write_latency));
 
-    // read against a set: last sample edge the read still sees
+    // read against a set
     for (int d = -12; d <= 14; d++) begin
       wait_edges(8);
       base = edge_number + 24;
@@ -1313,7 +1313,7 @@ module irc_combiner_tb;
       write_check(ADDRESS_STATUS, STATUS_BAD_CARRIER, 4'hF, OKAY);
     end
 
-    // clear against a set: first sample edge that survives the clear
+    // clear against a set
     for (int d = -12; d <= 14; d++) begin
       wait_edges(8);
       base = edge_number + 24;
@@ -1333,7 +1333,8 @@ module irc_combiner_tb;
       write_check(ADDRESS_STATUS, STATUS_BAD_CARRIER, 4'hF, OKAY);
     end
 
-    // each a single step, at the expected phase
+    // a read sees sets up to the second clk cycle before its edge, and a set in the first clk cycle
+    // of the clear's axi_clk cycle must survive, so the two steps are an even number of edges apart.
     last_seen = -100;
     first_kept = 100;
     monotonic = 1;
@@ -1354,7 +1355,7 @@ module irc_combiner_tb;
       report_error($sformatf("a set in the first clk cycle of the clear's axi_clk cycle is lost (read step at %0d, clear step at %0d)", last_seen, first_kept));
     end
 
-    // a plain clear still clears
+    // plain clear
     drive_bad_sample_at(edge_number + 4);
     wait_edges(20);
     read_check(ADDRESS_STATUS, STATUS_BAD_CARRIER, OKAY, " (set again)");
@@ -1404,7 +1405,7 @@ module irc_combiner_tb;
     end
   endtask
 
-  // status read against a core reset of the given length starting at offset from the read
+  // status read against a core reset
   task automatic status_read_against_core_reset(input int offset, input int length);
     logic [31:0] value;
     logic [1:0] response;
@@ -1444,14 +1445,17 @@ module irc_combiner_tb;
     read_check(ADDRESS_TSC, data & 32'h777, OKAY, $sformatf(" (written with a core reset at offset %0d)", offset));
   endtask
 
-  // strobe against a reset, then the first strobe after it is accepted and a second one is early
+  // strobe load against a reset
   task automatic strobe_against_reset(input int offset, input bit core, input bit axi, input bit load_pending);
     int strobe_edge;
+    int first;
     logic [31:0] value;
     if (load_pending) write_check(ADDRESS_TS_LOAD, 32'h5, 4'hF, OKAY);
     write_check(ADDRESS_STATUS, 32'hF, 4'hF, OKAY);
     strobe_edge = edge_number + 12;
     strobe_edge = strobe_edge + (strobe_edge % 2);
+    first = strobe_edge + offset + (axi ? 8 : 4);
+    first = first + (first % 2);
     fork
       begin
         wait_edge(strobe_edge - 1);
@@ -1461,8 +1465,11 @@ module irc_combiner_tb;
       end
       if (core) core_reset_pulse(strobe_edge + offset, 4);
       if (axi) axi_reset_pulse(strobe_edge + offset, 8);
+      begin
+        wait_edge(first - 3);
+        read_check(ADDRESS_TS_COUNT, 32'h0, OKAY, $sformatf(" (first access after a reset at strobe offset %0d)", offset));
+      end
     join
-    read_check(ADDRESS_TS_COUNT, 32'h0, OKAY, $sformatf(" (first access after a reset at strobe offset %0d)", offset));
     if (axi) read_check(ADDRESS_TS_LOAD, 32'h0, OKAY, " (after the AXI reset)");
     wait_edges(20);
     write_check(ADDRESS_STATUS, 32'hF, 4'hF, OKAY);
@@ -1478,7 +1485,7 @@ module irc_combiner_tb;
     write_check(ADDRESS_STATUS, 32'hF, 4'hF, OKAY);
   endtask
 
-  // AXI write cut by an AXI reset, followed by an access in the first cycle after it
+  // write cut by an axi reset
   task automatic write_against_axi_reset(input int offset, input bit core_too);
     logic [1:0] response;
     int write_edge;
@@ -1503,7 +1510,7 @@ module irc_combiner_tb;
     check_defaults(" (after an AXI reset)", 0);
   endtask
 
-  // core resets of the case: status waits, configuration stays accessible
+  // resets of the case
   task automatic case_reset_checks();
     logic [31:0] value;
     logic [1:0] response;
@@ -1577,7 +1584,7 @@ module irc_combiner_tb;
   task automatic run_reset_core();
     play_reset_case("reset_core");
 
-    // long core reset: status waits, configuration accessible
+    // long core reset
     begin
       logic [31:0] value;
       logic [1:0] response;
@@ -1630,14 +1637,14 @@ module irc_combiner_tb;
       return;
     end
 
-    // writes cut by a reset in mid-traffic
+    // writes cut in mid-traffic
     wait_edge(times[0] + 2000);
     for (int offset = -2; offset <= 5; offset++) begin
       write_against_axi_reset(offset, 0);
       restore_config();
     end
 
-    // resets at a strobe load where the configuration equals the defaults
+    // only a default configuration makes the outcome of a reset at the strobe load independent of its side.
     if (defaults) begin
       foreach (strobes[k]) begin
         if (strobes[k].t < edge_number + 40 || strobes[k].t > case_last_edge() - 400) continue;
