@@ -68,7 +68,8 @@
       "+test=strobe",
       "+test=overrun",
       "+test=streams",
-      "+test=levels"
+      "+test=levels",
+      "+test=tsc_change"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,6 +5,7 @@ import numpy as np
 
 from irc import schedule
 from irc.combiner import Combiner
+from irc.combiner import write_edge
 from irc.stimulus import CARRIERS
 from irc.stimulus import Timeslot
 from irc.stimulus import merge
@@ -18,6 +19,7 @@ SHORT = 23100
 # keep every soft bit and sample this far from the edges that the
 # reset and abandon constants define, so the files do not depend on them
 MARGIN = 40
+WRITE_MARGIN = 200
 
 
 def tsc_register(tscs):
@@ -32,6 +34,7 @@ class Case:
         self.writes = list(writes)
         self.lines = []
         self.resets = []
+        self.timed = []
         self.received = []
         self.strobes = []
 
@@ -61,12 +64,16 @@ class Case:
     def reset(self, start, end, which):
         self.resets.append((start, end, which))
 
+    def write_at(self, t, address, data):
+        self.timed.append((t, address, data))
+
     def stimulus(self):
         return merge(self.lines)
 
     def run(self):
+        check_writes(self)
         model = Combiner([(address, data) for address, data in self.writes])
-        expected = model.run(self.stimulus(), self.resets)
+        expected = model.run(self.stimulus(), self.resets, self.timed)
         return model, expected
 
 
@@ -77,6 +84,18 @@ def check_margins(case, model):
                 edge = schedule.soft_edge(timeslot.edge, c, j)
                 if abs(edge - cut) < MARGIN:
                     raise ValueError("%s: soft bit at %d near cut %d" % (case.name, edge, cut))
+
+
+def check_writes(case):
+    strobes = [line[0] for line in case.lines if line[6]]
+    last = 199
+    for t, _, _ in case.timed:
+        if t <= last:
+            raise ValueError("%s: write at %d out of order or before edge 200" % (case.name, t))
+        last = t
+        for edge in strobes:
+            if t - WRITE_MARGIN < edge < write_edge(t) + WRITE_MARGIN:
+                raise ValueError("%s: write at %d near the strobe at %d" % (case.name, t, edge))
 
 
 def bit_errors(case, model):
@@ -201,9 +220,25 @@ def reset_case(name, seed, both):
     return case
 
 
+def tsc_change():
+    before = [2, 4, 6]
+    after = [5, 1, 3]
+    case = Case("tsc_change", 108, [(0x0C, tsc_register(before))],
+                "TSC written while timeslot 1 is received; it applies from timeslot 2 on")
+    edges = [FIRST_STROBE, FIRST_STROBE + SHORT, FIRST_STROBE + SHORT + schedule.TIMESLOT,
+             FIRST_STROBE + SHORT + 2 * schedule.TIMESLOT]
+    for edge in edges:
+        case.strobe(edge)
+    case.write_at(edges[1] + 20000, 0x0C, tsc_register(after))
+    case.receive(Timeslot(case.rng, before, 2048, ci_db=8.0, snr_db=25.0), edges[0], edges[1] - MARGIN, 20)
+    case.receive(Timeslot(case.rng, before, 2048, ci_db=8.0, snr_db=25.0), edges[1], edges[2] - MARGIN, 48)
+    case.receive(Timeslot(case.rng, after, 2048, ci_db=8.0, snr_db=25.0), edges[2], edges[3] - MARGIN, 48)
+    return case
+
+
 def all_cases():
     return [workload(), streams(), strobes(), overrun(), levels(),
-            reset_case("reset_core", 106, False), reset_case("reset_both", 107, True)]
+            reset_case("reset_core", 106, False), reset_case("reset_both", 107, True), tsc_change()]
 
 
 def write_case(case, directory):
@@ -231,6 +266,14 @@ def write_case(case, directory):
         resets.write_text("\n".join(lines) + "\n")
     elif resets.exists():
         resets.unlink()
+
+    writes = folder / "writes.txt"
+    if case.timed:
+        lines = [HEADER, "# T ADDR DATA: the AXI write starts at edge T"]
+        lines += ["%d %02X %08X" % write for write in case.timed]
+        writes.write_text("\n".join(lines) + "\n")
+    elif writes.exists():
+        writes.unlink()
     return model, expected
 
 

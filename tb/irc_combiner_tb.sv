@@ -7,6 +7,8 @@ module irc_combiner_tb;
   localparam int PROCESSING = S0 + 3 * BURST;
   localparam int BITS_PER_BURST = 116;
   localparam int SAMPLES_PER_STREAM = 160;
+  localparam int WRITE_EDGES = 6;
+  localparam int WRITE_STROBE_MARGIN = 100;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CTRL = 8'h04;
@@ -219,11 +221,18 @@ module irc_combiner_tb;
     logic [31:0] data;
   } config_entry_t;
 
+  typedef struct {
+    int          t;
+    logic [7:0]  address;
+    logic [31:0] data;
+  } timed_write_t;
+
   stimulus_entry_t stimulus[$];
   expected_entry_t expected[$];
   expected_entry_t observed[$];
   reset_entry_t    resets[$];
   config_entry_t   config_writes[$];
+  timed_write_t    timed_writes[$];
   bit case_loaded = 0;
   int compared_bits = 0;
   int output_mismatches = 0;
@@ -259,6 +268,7 @@ module irc_combiner_tb;
     expected_entry_t e;
     reset_entry_t r;
     config_entry_t c;
+    timed_write_t w;
     int valid;
     int antenna;
     int slot;
@@ -338,8 +348,27 @@ module irc_combiner_tb;
       $fclose(file);
     end
 
-    note($sformatf("case %0s: %0d config writes, %0d stimulus lines, %0d soft bits, %0d resets",
-                   name, config_writes.size(), stimulus.size(), expected.size(), resets.size()));
+    // timed writes
+    file = open_file({folder, "/writes.txt"}, 1);
+    if (file != 0) begin
+      line_number = 0;
+      last = -1;
+      while ($fgets(line, file) > 0) begin
+        line_number++;
+        if (skip_line(line)) continue;
+        fields = $sscanf(line, "%d %h %h", w.t, w.address, w.data);
+        if (fields != 3 || w.t <= last || w.t < 200) begin
+          report_error($sformatf("%0s/writes.txt line %0d unreadable or out of order", folder, line_number));
+          return 0;
+        end
+        last = w.t;
+        timed_writes.push_back(w);
+      end
+      $fclose(file);
+    end
+
+    note($sformatf("case %0s: %0d config writes, %0d stimulus lines, %0d soft bits, %0d resets, %0d timed writes",
+                   name, config_writes.size(), stimulus.size(), expected.size(), resets.size(), timed_writes.size()));
     case_loaded = 1;
     return 1;
   endfunction
@@ -483,6 +512,9 @@ module irc_combiner_tb;
     enable = 1;
     foreach (config_writes[k]) begin
       if (config_writes[k].address == ADDRESS_CTRL) enable = config_writes[k].data[0];
+    end
+    foreach (timed_writes[k]) begin
+      if (timed_writes[k].address == ADDRESS_CTRL && timed_writes[k].t < t) enable = timed_writes[k].data[0];
     end
     foreach (resets[k]) begin
       if (resets[k].axi && resets[k].start <= t) enable = 1;
@@ -1660,6 +1692,54 @@ module irc_combiner_tb;
     end
   endtask
 
+  // timed writes: valids go up in the axi_clk cycle that starts at the first axi edge at or after T,
+  // so the register changes WRITE_EDGES after that edge, where the case's model applies it.
+  task automatic play_timed_writes();
+    logic [1:0] response;
+    int accepted_edge;
+    int start;
+    foreach (timed_writes[k]) begin
+      start = timed_writes[k].t + timed_writes[k].t % 2;
+      if (edge_number >= start) begin
+        report_error($sformatf("timed write at edge %0d missed", timed_writes[k].t));
+        continue;
+      end
+      wait_edge(start);
+      axi_write(timed_writes[k].address, timed_writes[k].data, 4'hF, response, accepted_edge);
+      if (response !== OKAY) report_error($sformatf("timed write 0x%02h: response %b", timed_writes[k].address, response));
+      if (accepted_edge != start + WRITE_EDGES) begin
+        report_error($sformatf("timed write 0x%02h: handshake at edge %0d, the case expects %0d",
+                               timed_writes[k].address, accepted_edge, start + WRITE_EDGES));
+      end
+      foreach (strobes[n]) begin
+        if (accepted_edge > strobes[n].t - WRITE_STROBE_MARGIN && accepted_edge < strobes[n].t + WRITE_STROBE_MARGIN) begin
+          report_error($sformatf("timed write handshake at edge %0d near the strobe at edge %0d", accepted_edge, strobes[n].t));
+        end
+      end
+      note($sformatf("timed write 0x%02h = 0x%08h: register written at edge %0d", timed_writes[k].address, timed_writes[k].data, accepted_edge));
+      if (field_mask(timed_writes[k].address) != 0) begin
+        read_check(timed_writes[k].address, timed_writes[k].data & field_mask(timed_writes[k].address), OKAY, " (timed write)");
+      end
+    end
+  endtask
+
+  task automatic run_tsc_change();
+    if (!load_case("tsc_change")) return;
+    if (timed_writes.size() == 0) report_error("case has no timed writes");
+    analyse_strobes();
+    watchdog_edges = case_last_edge() + 20000;
+    fork
+      play_case();
+      begin
+        write_config();
+        if (edge_number >= 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number));
+        play_timed_writes();
+      end
+    join
+    void'(finish_case_checks());
+    check_latency();
+  endtask
+
   task automatic run_reset_axi();
     string name;
     if (!$value$plusargs("case=%s", name)) name = "strobe";
@@ -1691,6 +1771,7 @@ module irc_combiner_tb;
       "overrun": run_status_case("overrun");
       "streams": run_status_case("streams");
       "levels": run_levels();
+      "tsc_change": run_tsc_change();
       default: known = 0;
     endcase
     if (!known) report_error($sformatf("unknown test '%0s'", test_name));

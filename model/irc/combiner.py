@@ -20,6 +20,11 @@ COUNT_MODULO = 8
 CORE_ASSERT = 0
 CORE_RELEASE = 2
 
+# a write started at edge T raises its valids in the axi_clk cycle from the
+# first axi edge at or after T; the register changes at the handshake, three
+# axi_clk cycles later
+AXI_WRITE_EDGES = 6
+
 TRAIN_FIRST = 64
 LEFT_FIRST = 3
 RIGHT_FIRST = 87
@@ -40,6 +45,10 @@ REGISTER_MASKS = {
     0x0C: 0x777,
     0x10: 0x7,
 }
+
+
+def write_edge(t):
+    return t + t % 2 + AXI_WRITE_EDGES
 
 
 def soft_index(m):
@@ -228,14 +237,16 @@ class Combiner:
         if valid:
             self.sample(carrier, antenna, i_value, q_value)
 
-    def run(self, stimulus, resets=()):
+    def run(self, stimulus, resets=(), writes=()):
         actions = []
         for line in stimulus:
-            actions.append((line[0], 1, line))
+            actions.append((line[0], 2, line))
         for start, end, which in resets:
             if which == "core":
                 start += CORE_ASSERT
             actions.append((start, 0, (end, which)))
+        for t, address, data in writes:
+            actions.append((write_edge(t), 1, (address, data)))
         actions.sort(key=lambda action: (action[0], action[1]))
 
         core_hold = None
@@ -248,6 +259,9 @@ class Combiner:
                 self.cut(edge)
                 self.clear_core()
                 core_hold = end + CORE_RELEASE
+                continue
+            if kind == 1:
+                self.write(*data)
                 continue
             if core_hold is not None and edge < core_hold:
                 continue
