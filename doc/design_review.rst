@@ -85,3 +85,59 @@ First review
      - The multiplier count is the sizing parameter within the accepted 4 to
        6, and the schedule fits the slot at each value.
      - Model schedule test at 4, 5 and 6 multipliers.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - With D = 4, an error formed from a stored y(n-D) comes from the old
+       weights. After a sudden interferer onset the next five updates each
+       apply the full old error, 2.28 times the needed correction, which is
+       worse than no update.
+     - Serious
+     - The RLS forms e = d(n-D) - w'x(n-D) with the current weights, using
+       12 more products during the projection pass. There is no y delay
+       line.
+     - Model test ``test_review.py``: correction 1.00 against 2.29 to 2.36
+       for the stale error, whose residual is 1.65 to 1.88 times that of no
+       update.
+   * - Hold between ``clk`` and ``axi_clk`` had no allowance for skew
+       between the two clock pins, which come from separate chip trees.
+     - Serious
+     - The pin skew is limited to 0.25 ns in the integration notes and added
+       to the setup and hold uncertainty between the two clocks in both
+       directions.
+     - The functional SDC and sign-off timing in every mode and corner.
+   * - A 24-bit Q without an exponent cannot cover bursts from 2^6 to 2^14:
+       P differs by 2^16 between them, and the strong burst's interferer
+       direction falls below one LSB.
+     - Serious
+     - The training unit chooses a power-of-two input shift of 0 to 8 per
+       burst from the midamble level, applied at the staging register, so
+       every burst reaches the filter with its peak at 2^12 to 2^13.
+     - Model test ``test_review.py``: 45, 31 and 33 bit errors of 2,320 at
+       peaks 2^6, 2^12 and 2^14, and 1,223 at 2^6 with the shift forced to
+       0. Bench run ``levels``.
+   * - Nothing aligned the burst tag with the TDMA timeslot after a core
+       reset, so tags could be wrong by a fixed offset for ever.
+     - Serious
+     - The ``TS_LOAD`` register loads the timeslot count at the next
+       accepted strobe, and ``TS_COUNT`` reads it back. The tag is the count
+       of the timeslot in which the burst was received.
+     - Bench runs ``regs`` and ``workload`` (tags 6, 7, 0, 1 after a load of
+       6).
+   * - A training code written during timeslot n for timeslot n+1 was
+       copied at the strobe that starts processing of timeslot n, so the
+       bursts of n were correlated with the wrong code.
+     - Serious
+     - The configuration is copied at the strobe that starts reception and
+       passed to processing at the next strobe.
+     - Bench run ``tsc_change``, which fails with 346 mismatching soft bits
+       on a single-stage shadow.
