@@ -2,28 +2,33 @@ module irc_multiplier (
   input  logic               clk,
   input  logic signed [23:0] a,
   input  logic signed [23:0] b,
-  input  logic signed [47:0] c,
+  input  logic signed [33:0] addend,
   input  logic               negate,
   output logic signed [47:0] p
 );
 
-  localparam logic [47:0] SIGN_OFFSET = sign_offset();
+  // sign offsets of the twelve rows and of the addend, folded into row 0
+  localparam logic [23:0] OFFSET = offset();
 
-  function automatic logic [47:0] sign_offset();
+  function automatic logic [23:0] offset();
     logic [47:0] total;
     total = '0;
     for (int k = 0; k < 12; k++) begin
       total = total - (48'd1 << (24 + 2*k));
     end
-    return total;
+    total = total - (48'd1 << 44);
+    return total[47:24];
   endfunction
 
-  logic [47:0] rows [14];
-  logic [47:0] level1 [10];
-  logic [47:0] level2 [7];
-  logic [47:0] level3 [5];
-  logic [47:0] level4 [4];
-  logic [47:0] level5 [3];
+  logic signed [23:0] a_q;
+  logic signed [23:0] b_q;
+  logic               negate_q;
+  logic signed [33:0] addend_q;
+  logic [47:0] rows [13];
+  logic [47:0] level1 [9];
+  logic [47:0] level2 [6];
+  logic [47:0] level3 [4];
+  logic [47:0] level4 [3];
   logic [47:0] sum_q;
   logic [47:0] carry_q;
   logic [47:0] total;
@@ -36,32 +41,44 @@ module irc_multiplier (
     return {s, k[46:0], 1'b0};
   endfunction
 
+  // operand registers
+  // the negation bit of the top booth row has no free place in its
+  // column; the caller adds it to the addend (2048 when b[23] ^ negate),
+  // where it can take it from the source of b instead of the operand mux
+  always_ff @(posedge clk) begin
+    a_q <= a;
+    b_q <= b;
+    negate_q <= negate;
+    addend_q <= addend;
+  end
+
   // booth radix 4 partial products
   // rows carry an inverted sign bit instead of a sign extension; the
-  // constant row restores the sum
+  // offset in row 0 restores the sum, and the negation bit of each row
+  // sits in the free low bits of the next row
   always_comb begin
     logic [24:0] b_ext;
-    logic [47:0] correction;
-    b_ext = {b, 1'b0};
-    correction = '0;
+    logic        minus [12];
+    logic [24:0] selected [12];
+    b_ext = {b_q, 1'b0};
     for (int k = 0; k < 12; k++) begin
       logic [2:0] digit;
       logic one;
       logic two;
-      logic minus;
       logic [24:0] magnitude;
-      logic [24:0] selected;
       digit = b_ext[2*k +: 3];
       one = digit[1] ^ digit[0];
       two = (digit == 3'b011) || (digit == 3'b100);
-      minus = digit[2] ^ negate;
-      magnitude = one ? {a[23], a} : (two ? {a, 1'b0} : 25'd0);
-      selected = minus ? ~magnitude : magnitude;
-      rows[k] = 48'({~selected[24], selected[23:0]}) << (2 * k);
-      correction[2*k] = minus;
+      minus[k] = digit[2] ^ negate_q;
+      magnitude = one ? {a_q[23], a_q} : (two ? {a_q, 1'b0} : 25'd0);
+      selected[k] = minus[k] ? ~magnitude : magnitude;
+      rows[k] = 48'({~selected[k][24], selected[k][23:0]}) << (2 * k);
     end
-    rows[12] = correction | SIGN_OFFSET;
-    rows[13] = c;
+    rows[0][47:24] = selected[0][24] ? OFFSET : OFFSET + 24'd1;
+    for (int k = 1; k < 12; k++) begin
+      rows[k][2*k-2] = minus[k-1];
+    end
+    rows[12] = {3'b000, ~addend_q[33], addend_q[32:0], 11'd0};
   end
 
   // carry-save tree
@@ -70,24 +87,18 @@ module irc_multiplier (
       {level1[2*i], level1[2*i+1]} = compress(rows[3*i], rows[3*i+1], rows[3*i+2]);
     end
     level1[8] = rows[12];
-    level1[9] = rows[13];
     for (int i = 0; i < 3; i++) begin
       {level2[2*i], level2[2*i+1]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
     end
-    level2[6] = level1[9];
     for (int i = 0; i < 2; i++) begin
       {level3[2*i], level3[2*i+1]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
     end
-    level3[4] = level2[6];
     {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
     level4[2] = level3[3];
-    level4[3] = level3[4];
-    {level5[0], level5[1]} = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
   end
 
   always_ff @(posedge clk) begin
-    {sum_q, carry_q} <= compress(level5[0], level5[1], level5[2]);
+    {sum_q, carry_q} <= compress(level4[0], level4[1], level4[2]);
   end
 
   // final sum, kogge-stone prefix

@@ -197,7 +197,9 @@ module irc_rls #(
   localparam int ERROR = PASS_A + 4 - NMAX;
   localparam int H_SATURATE = PASS_A + 4;
   localparam int XV = PASS_A + 5;
-  localparam int BETA = XV + NMAX + 4;
+  localparam int ERROR_CAPTURE = PASS_A + 8;
+  localparam int RESOLVE = XV + NMAX + 4;
+  localparam int BETA = RESOLVE + 1;
   localparam int NORMALIZE = BETA + 1;
   localparam int SHIFT = BETA + 2;
   localparam int SEED_LOOKUP = BETA + 3;
@@ -368,33 +370,40 @@ module irc_rls #(
   // accumulator control
   logic       acc_clear;
   logic       acc_saturate;
-  logic [M-1:0] tree_hit;
-  logic [1:0] tree_slot;
-  logic       tree_to_error;
-  logic       tree_to_xv;
+  logic [2:0] tree_select [M];
+  logic       tree_to_scalar;
+  logic       decay_to_scalar;
+  int         source;
+  int         lead;
+  int         window;
+
+  // lane selects lead the tree sum by one cycle; the lanes register them
+  always_comb begin
+    source = int'(step_next) - 4;
+    lead = source + 1;
+    window = (lead >= 0 && lead < PASS_A) ? int'(WINDOWS[4*lead +: 4]) : 0;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_clear <= 1'b0;
       acc_saturate <= 1'b0;
-      tree_hit <= '0;
-      tree_slot <= '0;
-      tree_to_error <= 1'b0;
-      tree_to_xv <= 1'b0;
+      for (int l = 0; l < M; l++) begin
+        tree_select[l] <= '0;
+      end
+      tree_to_scalar <= 1'b0;
+      decay_to_scalar <= 1'b0;
     end else begin
-      int source;
-      int p;
-      source = int'(step_next) - 4;
-      p = (source >= 0 && source < PASS_A) ? int'(WINDOWS[4*source +: 4]) : 0;
       acc_clear <= start_update;
       acc_saturate <= update_next && (int'(step_next) == H_SATURATE || int'(step_next) == V_SATURATE);
-      tree_hit <= '0;
-      tree_slot <= 2'(p / M);
-      if (update_next && source >= 0 && source < PASS_A) begin
-        tree_hit[p % M] <= 1'b1;
+      for (int l = 0; l < M; l++) begin
+        tree_select[l] <= '0;
       end
-      tree_to_error <= update_next && source >= ERROR && source < ERROR + NMAX;
-      tree_to_xv <= update_next && source >= XV && source < XV + NMAX;
+      if (update_next && lead >= 0 && lead < PASS_A) begin
+        tree_select[window % M][window / M] <= 1'b1;
+      end
+      tree_to_scalar <= update_next && ((source >= ERROR && source < ERROR + NMAX) || (source >= XV && source < XV + NMAX));
+      decay_to_scalar <= update_next && int'(step_next) == RESOLVE;
     end
   end
 
@@ -402,13 +411,15 @@ module irc_rls #(
   logic signed [43:0] tree_term [M];
   logic signed [47:0] product [M];
   logic [287:0]       v_all;
-  logic signed [43:0] tree_sum;
+  logic [24:0]        tree_low;
+  logic [21:0]        tree_high;
+  logic [4:0]         shift_chain [M+1];
   logic signed [23:0] scalar_a;
   logic signed [23:0] scalar_b;
   logic signed [23:0] scalar_c;
   logic signed [17:0] error;
   logic               renorm;
-  logic [5:0]         gain_shift;
+  logic [4:0]         gain_shift;
 
   for (genvar l = 0; l < M; l++) begin : g_lane
     localparam int OWN = own_count(l);
@@ -438,12 +449,13 @@ module irc_rls #(
       .scalar_c     (scalar_c),
       .error        (error),
       .renorm       (renorm),
-      .gain_shift   (gain_shift),
+      .shift_in     (shift_chain[l]),
+      .shift_out    (shift_chain[l+1]),
       .acc_clear    (acc_clear),
       .acc_saturate (acc_saturate),
-      .tree_hit     (tree_hit[l]),
-      .tree_slot    (tree_slot),
-      .tree_sum     (tree_sum),
+      .tree_select  (tree_select[l]),
+      .tree_low     (tree_low),
+      .tree_high    (tree_high[13:0]),
       .tree_term    (tree_term[l]),
       .product      (product[l]),
       .v_out        (v_lane),
@@ -456,33 +468,62 @@ module irc_rls #(
     end
   end
 
+  assign shift_chain[0] = gain_shift;
+
   // product tree
+  // low and high halves are summed apart; the accumulators take the carry
+  // of the low half
   always_ff @(posedge clk) begin
-    logic signed [43:0] total;
-    total = '0;
+    logic [24:0] low;
+    logic [21:0] high;
+    low = '0;
+    high = '0;
     for (int l = 0; l < M; l++) begin
-      total = total + tree_term[l];
+      low = low + 25'(tree_term[l][21:0]);
+      high = high + tree_term[l][43:22];
     end
-    tree_sum <= total;
+    tree_low <= low;
+    tree_high <= high;
   end
 
-  // error
-  logic signed [43:0] error_acc;
-  logic signed [17:0] target;
+  // error and x'h accumulator
+  // half the decay term of beta is added to x'h once its sign is taken
+  logic [21:0]        scalar_low;
+  logic [2:0]         scalar_carry;
+  logic signed [21:0] scalar_high;
+  logic signed [21:0] scalar_resolved;
+  logic [23:0]        decay;
+  logic signed [23:0] error_sum;
+  logic signed [24:0] difference;
+
+  assign scalar_resolved = scalar_high + 22'(scalar_carry);
+
+  always_ff @(posedge clk) begin
+    if (acc_clear || (updating && step == 7'(ERROR_CAPTURE))) begin
+      scalar_low <= '0;
+      scalar_carry <= '0;
+      scalar_high <= '0;
+    end else if (tree_to_scalar || decay_to_scalar) begin
+      logic [24:0] addend_low;
+      logic [21:0] addend_high;
+      logic [25:0] low;
+      addend_low = decay_to_scalar ? {3'b000, decay[13:0], 8'd0} : tree_low;
+      addend_high = decay_to_scalar ? 22'(decay[23:14]) : tree_high;
+      low = 26'(scalar_low) + 26'(addend_low);
+      scalar_low <= low[21:0];
+      scalar_carry <= low[24:22];
+      scalar_high <= scalar_high + addend_high + 22'(scalar_carry);
+    end
+    if (updating && step == 7'(ERROR_CAPTURE)) begin
+      error_sum <= {scalar_resolved, scalar_low[21:20]};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target <= '0;
+      difference <= '0;
     end else if (d_valid) begin
-      target <= d;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (acc_clear) begin
-      error_acc <= '0;
-    end else if (tree_to_error) begin
-      error_acc <= error_acc + tree_sum;
+      difference <= 25'(signed'(d)) - 25'(error_sum);
     end
   end
 
@@ -493,14 +534,10 @@ module irc_rls #(
     end else begin
       e_valid <= 1'b0;
       if (updating && step == 7'(ERROR_READY)) begin
-        logic signed [24:0] difference;
-        difference = 25'(target) - 25'(error_acc >>> 20);
-        if (difference > 25'sd131071) begin
-          error <= 18'sd131071;
-        end else if (difference < -25'sd131072) begin
-          error <= -18'sd131072;
-        end else begin
+        if (difference[24:17] == '0 || difference[24:17] == '1) begin
           error <= difference[17:0];
+        end else begin
+          error <= difference[24] ? -18'sd131072 : 18'sd131071;
         end
         e_valid <= 1'b1;
       end
@@ -511,10 +548,10 @@ module irc_rls #(
 
   // decay and scale
   logic [23:0]        inverse_scale;
-  logic [23:0]        decay;
-  logic signed [43:0] xv_acc;
+  logic               xv_positive;
   logic [44:0]        beta;
-  logic [5:0]         beta_msb;
+  logic               beta_small;
+  logic [4:0]         beta_exponent;
   logic [23:0]        mantissa;
   logic [9:0]         seed_value;
   logic signed [23:0] reciprocal_seed;
@@ -538,32 +575,27 @@ module irc_rls #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_clear) begin
-      xv_acc <= '0;
-    end else if (tree_to_xv) begin
-      xv_acc <= xv_acc + tree_sum;
-    end
-  end
-
   // normalization
   always_ff @(posedge clk) begin
-    if (updating && step == 7'(BETA)) begin
-      logic [44:0] sum;
-      sum = (45'(decay) << 9) + ((xv_acc > 0) ? 45'(xv_acc) << 1 : 45'd0);
-      beta <= (sum < 45'd4194304) ? 45'd4194304 : sum;
+    if (updating && step == 7'(RESOLVE)) begin
+      xv_positive <= !scalar_resolved[21] && (scalar_resolved != '0 || scalar_low != '0);
     end
+    if (updating && step == 7'(BETA)) begin
+      beta <= xv_positive ? {scalar_resolved, scalar_low, 1'b0} : 45'({decay, 9'd0});
+    end
+    // beta below 1/2^9 counts as 1/2^9
     if (updating && step == 7'(NORMALIZE)) begin
-      beta_msb <= 6'd22;
+      beta_small <= beta[44:22] == '0;
+      beta_exponent <= '0;
       for (int i = 23; i < 45; i++) begin
         if (beta[i]) begin
-          beta_msb <= 6'(i);
+          beta_exponent <= 5'(i - 22);
         end
       end
     end
     if (updating && step == 7'(SHIFT)) begin
-      mantissa <= 24'(beta >> (beta_msb - 6'd22));
-      gain_shift <= beta_msb - 6'd9;
+      mantissa <= beta_small ? 24'd4194304 : 24'(beta >> beta_exponent);
+      gain_shift <= beta_exponent;
     end
   end
 

@@ -6,7 +6,7 @@ module irc_rls_lane #(
   parameter logic [47:0] SLOT_TABLE = '0,
   parameter logic [95:0] OTHER_TABLE = '0,
   parameter logic [23:0] DIAG_TABLE = '0,
-  parameter logic signed [23:0] Q_SEED = 24'sd262144
+  parameter logic signed [23:0] Q_SEED = 24'sd1048576
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -21,12 +21,13 @@ module irc_rls_lane #(
   input  logic signed [23:0]     scalar_c,
   input  logic signed [17:0]     error,
   input  logic                   renorm,
-  input  logic [5:0]             gain_shift,
+  input  logic [4:0]             shift_in,
+  output logic [4:0]             shift_out,
   input  logic                   acc_clear,
   input  logic                   acc_saturate,
-  input  logic                   tree_hit,
-  input  logic [1:0]             tree_slot,
-  input  logic signed [43:0]     tree_sum,
+  input  logic [2:0]             tree_select,
+  input  logic [24:0]            tree_low,
+  input  logic [13:0]            tree_high,
   output logic signed [43:0]     tree_term,
   output logic signed [47:0]     product,
   output logic [24*OWN-1:0]      v_out,
@@ -45,13 +46,10 @@ module irc_rls_lane #(
   localparam logic [3:0] OP_SEED = 4'd10;
 
   function automatic logic signed [23:0] sat24(logic signed [47:0] value);
-    if (value > 48'sh7fffff) begin
-      return 24'sh7fffff;
+    if (value[47:23] == '0 || value[47:23] == '1) begin
+      return value[23:0];
     end
-    if (value < -48'sh800000) begin
-      return -24'sh800000;
-    end
-    return value[23:0];
+    return value[47] ? -24'sh800000 : 24'sh7fffff;
   endfunction
 
   logic [4:0] position;
@@ -66,13 +64,18 @@ module irc_rls_lane #(
 
   logic signed [23:0] operand_a;
   logic signed [23:0] operand_b;
-  logic signed [47:0] operand_c;
+  logic signed [33:0] operand_c;
   logic               operand_negate;
   logic [3:0]         tag_kind [3];
   logic [1:0]         tag_slot [3];
-  logic               tag_diag [3];
+  logic               tree_enable;
+  logic               tree_hit;
+  logic [2:0]         acc_select;
+  logic [4:0]         gain_shift;
 
-  logic signed [35:0] acc [OWN];
+  logic [21:0]        acc_low [OWN];
+  logic [2:0]         acc_carry [OWN];
+  logic signed [13:0] acc_high [OWN];
   logic signed [23:0] gain [OWN];
   logic signed [23:0] weight [OWN];
 
@@ -88,8 +91,8 @@ module irc_rls_lane #(
 
   for (genvar j = 0; j < OWN; j++) begin : g_own
     assign x_own[j] = x_any[LANE + MULTIPLIERS*j];
-    assign v_own[j] = acc[j][27:4];
-    assign v_out[24*j +: 24] = acc[j][27:4];
+    assign v_own[j] = {acc_high[j][5:0], acc_low[j][21:4]};
+    assign v_out[24*j +: 24] = {acc_high[j][5:0], acc_low[j][21:4]};
     assign w_out[24*j +: 24] = weight[j];
   end
 
@@ -147,48 +150,61 @@ module irc_rls_lane #(
   );
 
   // operand select
-  always_ff @(posedge clk) begin
-    operand_c <= '0;
-    operand_negate <= 1'b0;
+  // every product that is summed is taken >>> 8; x enters doubled off the
+  // diagonal and scaled by 2^8 for the error and x'h products
+  always_comb begin
+    operand_a = scalar_a;
+    operand_b = scalar_b;
+    operand_negate = 1'b0;
     case (op)
       OP_PASS_A: begin
-        operand_a <= head;
-        operand_b <= x_own[head_slot];
+        operand_a = head;
+        operand_b = head_diag ? x_own[head_slot] : x_own[head_slot] <<< 1;
       end
       OP_PASS_B: begin
-        operand_a <= head;
-        operand_b <= x_any[head_other];
+        operand_a = head;
+        operand_b = head_diag ? x_any[head_other] : x_any[head_other] <<< 1;
       end
       OP_ERROR: begin
-        operand_a <= weight[op_slot];
-        operand_b <= x_own[op_slot];
+        operand_a = weight[op_slot];
+        operand_b = x_own[op_slot] <<< 8;
       end
       OP_XV: begin
-        operand_a <= v_own[op_slot];
-        operand_b <= x_own[op_slot];
+        operand_a = v_own[op_slot];
+        operand_b = x_own[op_slot] <<< 8;
       end
       OP_GAIN: begin
-        operand_a <= scalar_a;
-        operand_b <= v_own[op_slot];
+        operand_b = v_own[op_slot];
       end
       OP_WEIGHT: begin
-        operand_a <= gain[op_slot];
-        operand_b <= 24'(error);
-        operand_c <= 48'(weight[op_slot]) <<< 11;
+        operand_a = gain[op_slot];
+        operand_b = 24'(error);
       end
       OP_COVAR: begin
-        operand_a <= gain[head_slot];
-        operand_b <= v_any[head_other];
-        operand_c <= 48'(head) <<< 20;
-        operand_negate <= 1'b1;
+        operand_a = v_any[head_other];
+        operand_b = gain[head_slot];
+        operand_negate = 1'b1;
       end
       OP_SQUARE: begin
-        operand_a <= scalar_c;
-        operand_b <= scalar_c;
+        operand_a = scalar_c;
+        operand_b = scalar_c;
       end
       default: begin
-        operand_a <= scalar_a;
-        operand_b <= scalar_b;
+      end
+    endcase
+  end
+
+  // addend with the top booth row's negation bit
+  always_comb begin
+    case (op)
+      OP_WEIGHT: begin
+        operand_c = 34'(weight[op_slot]) + (error[17] ? 34'sd2048 : 34'sd0);
+      end
+      OP_COVAR: begin
+        operand_c = (34'(head) <<< 9) + (gain[head_slot][23] ? 34'sd0 : 34'sd2048);
+      end
+      default: begin
+        operand_c = {22'd0, operand_b[23], 11'd0};
       end
     endcase
   end
@@ -197,7 +213,7 @@ module irc_rls_lane #(
     .clk    (clk),
     .a      (operand_a),
     .b      (operand_b),
-    .c      (operand_c),
+    .addend (operand_c),
     .negate (operand_negate),
     .p      (product)
   );
@@ -208,50 +224,86 @@ module irc_rls_lane #(
       for (int i = 0; i < 3; i++) begin
         tag_kind[i] <= OP_IDLE;
         tag_slot[i] <= '0;
-        tag_diag[i] <= 1'b0;
       end
+      tree_enable <= 1'b0;
+      tree_hit <= 1'b0;
+      acc_select <= '0;
     end else begin
       tag_kind[0] <= (op == OP_SEED) ? OP_IDLE : op;
       tag_slot[0] <= (op == OP_PASS_B) ? head_slot : op_slot;
-      tag_diag[0] <= head_diag;
       for (int i = 1; i < 3; i++) begin
         tag_kind[i] <= tag_kind[i-1];
         tag_slot[i] <= tag_slot[i-1];
-        tag_diag[i] <= tag_diag[i-1];
+      end
+      tree_enable <= (tag_kind[1] == OP_PASS_A) || (tag_kind[1] == OP_ERROR) || (tag_kind[1] == OP_XV);
+      tree_hit <= tree_select != '0;
+      for (int j = 0; j < 3; j++) begin
+        acc_select[j] <= tree_select[j] || ((tag_kind[1] == OP_PASS_B) && (tag_slot[1] == 2'(j)));
       end
     end
   end
 
-  always_comb begin
-    case (tag_kind[2])
-      OP_PASS_A: tree_term = tag_diag[2] ? 44'(product >>> 8) : 44'(product >>> 7);
-      OP_ERROR: tree_term = product[43:0];
-      OP_XV: tree_term = product[43:0];
-      default: tree_term = '0;
-    endcase
-  end
+  assign tree_term = tree_enable ? 44'(product >>> 8) : '0;
 
   // accumulators
+  // each sum keeps the carry out of its low half for the next addition,
+  // so no carry runs over more than 25 bits in one cycle
+  logic [21:0] low_selected;
+  logic [2:0]  carry_selected;
+  logic [13:0] high_selected;
+  logic [24:0] addend_low;
+  logic [13:0] addend_high;
+
+  always_comb begin
+    logic signed [35:0] term;
+    term = 36'(product >>> 8);
+    low_selected = '0;
+    carry_selected = '0;
+    high_selected = '0;
+    for (int j = 0; j < OWN; j++) begin
+      low_selected = low_selected | (acc_select[j] ? acc_low[j] : '0);
+      carry_selected = carry_selected | (acc_select[j] ? acc_carry[j] : '0);
+      high_selected = high_selected | (acc_select[j] ? acc_high[j] : '0);
+    end
+    addend_low = tree_hit ? tree_low : {3'b000, term[21:0]};
+    addend_high = tree_hit ? tree_high : term[35:22];
+  end
+
   always_ff @(posedge clk) begin
-    if (acc_clear) begin
-      for (int j = 0; j < OWN; j++) begin
-        acc[j] <= '0;
+    logic [24:0] low;
+    low = 25'(low_selected) + addend_low;
+    for (int j = 0; j < OWN; j++) begin
+      if (acc_clear) begin
+        acc_low[j] <= '0;
+        acc_carry[j] <= '0;
+        acc_high[j] <= '0;
+      end else if (acc_saturate) begin
+        logic signed [35:0] resolved;
+        logic signed [23:0] limited;
+        resolved = {acc_high[j] + 14'(acc_carry[j]), acc_low[j]};
+        limited = sat24(48'(resolved >>> 4));
+        acc_low[j] <= {limited[17:0], 4'd0};
+        acc_carry[j] <= '0;
+        acc_high[j] <= {{8{limited[23]}}, limited[23:18]};
+      end else if (acc_select[j]) begin
+        acc_low[j] <= low[21:0];
+        acc_carry[j] <= low[24:22];
+        acc_high[j] <= high_selected + addend_high + 14'(carry_selected);
       end
-    end else if (acc_saturate) begin
-      for (int j = 0; j < OWN; j++) begin
-        acc[j] <= 36'(sat24(48'(acc[j] >>> 4))) <<< 4;
-      end
-    end else if (tree_hit) begin
-      acc[tree_slot] <= acc[tree_slot] + 36'(tree_sum);
-    end else if (tag_kind[2] == OP_PASS_B) begin
-      acc[tag_slot[2]] <= acc[tag_slot[2]] + (tag_diag[2] ? 36'(product >>> 8) : 36'(product >>> 7));
     end
   end
 
   // gains
+  // each lane keeps its own copy of the shift, passed on to the next lane
+  always_ff @(posedge clk) begin
+    gain_shift <= shift_in;
+  end
+
+  assign shift_out = gain_shift;
+
   always_ff @(posedge clk) begin
     if (tag_kind[2] == OP_GAIN) begin
-      gain[tag_slot[2]] <= sat24(product >>> gain_shift);
+      gain[tag_slot[2]] <= sat24(48'(signed'(product[47:13]) >>> gain_shift));
     end
   end
 

@@ -11,7 +11,7 @@ ORIENTATION = {
 }
 
 FRAC_Q = 12
-Q0 = 64
+Q0 = 256
 W0_INDEX = 1
 W0 = 1 << 20
 
@@ -63,7 +63,7 @@ def schedule(multipliers):
     error_start = pass_a + 4 - own_count
     h_saturate = pass_a + 4
     xv_start = pass_a + 5
-    beta = xv_start + own_count + 4
+    beta = xv_start + own_count + 5
     seed = beta + 3
     newton = [seed + 2, seed + 6, seed + 10]
     recip_ready = seed + 14

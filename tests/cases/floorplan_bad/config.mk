@@ -1,0 +1,4 @@
+# settings the floorplan check must refuse: a fifth signal layer and a denser core
+export MAX_ROUTING_LAYER = met5
+export FLOORPLAN_UTILIZATION ?= 60
+export MACRO_HALO_UM = 10
