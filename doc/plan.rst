@@ -519,9 +519,10 @@ Formats
        10 to 20 dB above noise is 361, and 2^-12 keeps a relative error of
        1e-4 in signal directions.
    * - Q0
-     - 64
-     - Seed regularization of about one to three samples of x energy, which
-       decays with lambda^n
+     - 256
+     - Seed regularization of a fraction of one sample's x energy, which
+       decays with lambda^n. A seed of 64 held the workload's weights back
+       for most of the training symbols (48 bit errors of 1,392 against 0).
    * - v, g
      - 24 bits, /2^16
      - Saturated in place
@@ -542,6 +543,85 @@ Formats
      - w' = sat((w 2^11 + g e) >>> 11)
 
 Every rounding is a floor (arithmetic shift) and every result saturates.
+
+Update schedule
+~~~~~~~~~~~~~~~
+
+An update starts at cycle 17 of its slot, when ``x_lag`` is complete, and
+must end by cycle 16 of the next slot. Select cycle c of the update is
+seq_cycle 18 + c, and a product is usable three cycles after its select.
+The filter reads w in cycles 17 to 28, so w is written only after cycle 36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step (seq_cycle)
+     - M = 4
+     - M = 5
+     - M = 6
+   * - Pass A, Q(o,p) x(o) into the product tree
+     - 18 to 41
+     - 18 to 38
+     - 18 to 35
+   * - decay = lambda sinv on lane 0
+     - 42
+     - 39
+     - 36
+   * - Error products w(o) x(o)
+     - 43 to 45
+     - 40 to 42
+     - 38 to 39
+   * - x'h products
+     - 47 to 49
+     - 44 to 46
+     - 41 to 42
+   * - Pass B, Q(o,p) x(p) into v(o)
+     - 50 to 70
+     - 47 to 63
+     - 43 to 56
+   * - beta registered
+     - 55
+     - 52
+     - 48
+   * - Leading one, mantissa, seed table
+     - 56 to 58
+     - 53 to 55
+     - 49 to 51
+   * - Newton-Raphson selects
+     - 60, 64, 68
+     - 57, 61, 65
+     - 53, 57, 61
+   * - r ready
+     - 72
+     - 69
+     - 65
+   * - d minus error sum registered, e valid
+     - 64, 66
+     - 64, 66
+     - 64, 66
+   * - Gain g = r v
+     - 75 to 77
+     - 69 to 71
+     - 65 to 66
+   * - Weights written
+     - 82 to 84
+     - 76 to 78
+     - 72 to 73
+   * - Covariance selects, write-back three cycles later
+     - 82 to 101
+     - 76 to 91
+     - 71 to 83
+   * - Last write-back
+     - 8 of the next slot
+     - 94
+     - 86
+
+At M = 4 the update ends 8 cycles before its deadline and the weights are
+written 25 cycles before the filter next reads them. The reciprocal chain has
+3 spare cycles at M = 4, and at M = 5 and 6 it sets the start of the gain
+step. Two assertions in ``irc_rls`` check that no update starts while another
+or a seed is running, and that no update runs past cycle 16 of the next slot.
 
 Clocks and modes
 ----------------
