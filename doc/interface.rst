@@ -140,7 +140,9 @@ at a fixed edge after the strobe E that starts processing:
    T(c, j) = E + \mathrm{SB\_OFFSET} + 14976\,c + 96\,\mathrm{slot}(j)
 
 with slot(j) = 33 + j for j < 58 and slot(j) = 39 + j otherwise. SB_OFFSET is
-given in the plan. No data value moves these edges. A burst whose processing
+given in the plan. No data value moves these edges. Between soft bits,
+``sb_soft``, ``sb_carrier`` and ``sb_burst`` hold the values of the last soft
+bit, and a core reset sets them to 0. A burst whose processing
 is abandoned by an overrun stops sending at the accepted strobe, and no
 partial soft bit is sent.
 
