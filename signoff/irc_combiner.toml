@@ -31,3 +31,31 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets released through a two-stage synchronizer in their own domain"
+
+# every port keeps its delay in both modes, so each mode's budgets are listed
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "sb_*"
+modes = ["shift"]
+output_ns = [0.0, 6.8]
+load_ff = 30
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

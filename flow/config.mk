@@ -1,0 +1,65 @@
+export DESIGN_NAME = irc_combiner
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
+FD_SC_HD_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/irc_combiner.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# the sdc leaves scan_en free in the flow, so that shift paths get hold repair
+export FLOW_FREE_SCAN_EN = 1
+
+# sram views, run-time copies made by flow/views.sh
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM).lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+# corners for repair; the sram has a typical view only
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FD_SC_HD_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(FD_SC_HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+# abc's area script maps for delay here; the stock mapping missed the clock by 8 ns at the floorplan
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# enable flops have a slow scan twin (sedfxtp); map enables to a mux ahead of a plain flop
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# floorplan
+export FLOORPLAN_UTILIZATION ?= 46
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_HALO_UM = 10
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_feeds.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+
+# placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+
+# repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
