@@ -58,7 +58,18 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/padding.tcl
+
+# clock tree
+# the tree step's own repair runs before the port budgets follow the tree, so it is skipped
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/groute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna.tcl
+export USE_FILL = 1
+export SKIP_REPORT_METRICS = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05

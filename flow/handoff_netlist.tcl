@@ -1,0 +1,15 @@
+read_db $::env(HANDOFF_ODB)
+
+# with physical cells
+write_verilog -include_pwr_gnd $::env(HANDOFF_DIR)/irc_combiner_physical.v
+
+# without taps, fill, decap and diodes
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|CORE_ANTENNACELL|ENDCAP)} [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/irc_combiner.v
