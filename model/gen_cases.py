@@ -21,14 +21,25 @@ SHORT = 23100
 MARGIN = 40
 WRITE_MARGIN = 200
 
+# status register reads: LEVEL takes a burst's shift after slot 0 q 63,
+# RESIDUALc its residual after slot 155 q 95
+LEVEL = 0x1C
+RESIDUAL = (0x20, 0x24, 0x28)
+LEVEL_DELAY = 64
+RESIDUAL_DELAY = schedule.BURST
+READ_AFTER = 2000
+READ_MARGIN = 300
+READ_SPACING = 20
+
 
 def tsc_register(tscs):
     return sum(code << (4 * c) for c, code in enumerate(tscs))
 
 
 class Case:
-    def __init__(self, name, seed, writes=(), note=""):
+    def __init__(self, name, seed, writes=(), note="", registers=False):
         self.name = name
+        self.registers = registers
         self.note = note
         self.rng = np.random.default_rng(seed)
         self.writes = list(writes)
@@ -98,6 +109,61 @@ def check_writes(case):
                 raise ValueError("%s: write at %d near the strobe at %d" % (case.name, t, edge))
 
 
+def register_changes(case, model):
+    cuts = {id(timeslot): edge for edge, timeslot in model.cuts}
+    changes = []
+    for timeslot, c, burst in model.bursts:
+        start = timeslot.edge + schedule.S0 + schedule.BURST * c
+        cut = cuts.get(id(timeslot))
+        for edge, kind, value in ((start + LEVEL_DELAY, "level", burst.shift),
+                                  (start + RESIDUAL_DELAY, "residual", burst.residual)):
+            if cut is not None and abs(edge - cut) < READ_MARGIN:
+                raise ValueError("%s: register change at %d near cut %d" % (case.name, edge, cut))
+            if cut is None or edge < cut:
+                changes.append((edge, kind, c, value))
+    for start, _, which in case.resets:
+        if which == "core":
+            changes.append((start, "clear", 0, 0))
+    return sorted(changes, key=lambda change: change[0])
+
+
+def register_values(changes, t):
+    shifts = [0] * CARRIERS
+    residuals = [0] * CARRIERS
+    for edge, kind, c, value in changes:
+        if edge >= t:
+            break
+        if kind == "level":
+            shifts[c] = value
+        elif kind == "residual":
+            residuals[c] = value
+        else:
+            shifts = [0] * CARRIERS
+            residuals = [0] * CARRIERS
+    level = sum(shift << (4 * c) for c, shift in enumerate(shifts))
+    return [(LEVEL, level)] + list(zip(RESIDUAL, residuals))
+
+
+def register_reads(case, model):
+    changes = register_changes(case, model)
+    cuts = {id(timeslot): edge for edge, timeslot in model.cuts}
+    busy = [line[0] for line in case.lines if line[6]] + [start for start, _, _ in case.resets]
+    busy += [change[0] for change in changes]
+    reads = []
+    for timeslot in {id(timeslot): timeslot for timeslot, _, _ in model.bursts}.values():
+        end = cuts.get(id(timeslot), schedule.processing_end(timeslot.edge))
+        following = [edge for edge in busy if edge > end + READ_MARGIN]
+        t = end + READ_AFTER
+        if following and min(following) < t + READ_MARGIN:
+            t = (end + min(following)) // 2
+        span = range(t - READ_MARGIN, t + 3 * READ_SPACING + READ_MARGIN)
+        if any(edge in span for edge in busy):
+            continue
+        for k, (address, value) in enumerate(register_values(changes, t)):
+            reads.append((t + k * READ_SPACING, address, value))
+    return sorted(reads)
+
+
 def bit_errors(case, model):
     sent = {start: timeslot for start, timeslot in case.received}
     errors = 0
@@ -112,7 +178,8 @@ def bit_errors(case, model):
 def workload():
     tscs = [0, 5, 7]
     case = Case("workload", 101, [(0x0C, tsc_register(tscs)), (0x10, 6)],
-                "four timeslots of three carriers at C/I 5 dB and SNR 20 dB, TS_LOAD 6 so the tags wrap")
+                "four timeslots of three carriers at C/I 5 dB and SNR 20 dB, TS_LOAD 6 so the tags wrap",
+                registers=True)
     edges = [FIRST_STROBE + k * schedule.TIMESLOT for k in range(5)]
     for edge in edges:
         case.strobe(edge)
@@ -168,7 +235,7 @@ def strobes():
 def overrun():
     tscs = [1, 6, 4]
     case = Case("overrun", 104, [(0x0C, tsc_register(tscs)), (0x08, 0xF333)],
-                "a strobe in burst 2 of the processing, LAMBDA 0.95")
+                "a strobe in burst 2 of the processing, LAMBDA 0.95", registers=True)
     first = FIRST_STROBE
     second = first + SHORT
     third = second + 31000
@@ -182,7 +249,8 @@ def overrun():
 def levels():
     tscs = [4, 2, 0]
     case = Case("levels", 105, [(0x0C, tsc_register(tscs))],
-                "bursts near 2^6, 2^14 and 2^11, then an empty carrier, a clipped one and one near 2^9")
+                "bursts near 2^6, 2^14 and 2^11, then an empty carrier, a clipped one and one near 2^9",
+                registers=True)
     edges = [FIRST_STROBE, FIRST_STROBE + SHORT, FIRST_STROBE + SHORT + schedule.TIMESLOT]
     for edge in edges:
         case.strobe(edge)
@@ -274,6 +342,14 @@ def write_case(case, directory):
         writes.write_text("\n".join(lines) + "\n")
     elif writes.exists():
         writes.unlink()
+
+    registers = folder / "registers.txt"
+    if case.registers:
+        lines = [HEADER, "# T ADDR VALUE: the AXI read of ADDR starts at edge T and returns VALUE"]
+        lines += ["%d %02X %08X" % read for read in register_reads(case, model)]
+        registers.write_text("\n".join(lines) + "\n")
+    elif registers.exists():
+        registers.unlink()
     return model, expected
 
 

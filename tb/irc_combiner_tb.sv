@@ -154,6 +154,36 @@ module irc_combiner_tb;
     end
   end
 
+  // soft-bit output hold
+  // sample a quarter period after the edge: a core reset falls at a falling edge and clears the outputs at once.
+  logic [5:0] held_soft = '0;
+  logic [1:0] held_carrier = '0;
+  logic [2:0] held_burst = '0;
+  int         hold_checks = 0;
+
+  always @(posedge clk) begin
+    bit in_reset;
+    in_reset = !rst_n;
+    #(period_ns / 4.0);
+    if (counting && !finished && edge_number >= 0) begin
+      if (in_reset) begin
+        held_soft = '0;
+        held_carrier = '0;
+        held_burst = '0;
+      end
+      if (sb_valid === 1'b1) begin
+        held_soft = sb_soft;
+        held_carrier = sb_carrier;
+        held_burst = sb_burst;
+      end else if (sb_soft !== held_soft || sb_carrier !== held_carrier || sb_burst !== held_burst) begin
+        report_error($sformatf("without sb_valid: soft %0d carrier %0d burst %0d, expected the held soft %0d carrier %0d burst %0d",
+                               $signed(sb_soft), sb_carrier, sb_burst, $signed(held_soft), held_carrier, held_burst));
+      end else begin
+        hold_checks++;
+      end
+    end
+  end
+
   function automatic void report_error(string message);
     error_count++;
     if (error_count <= 60) begin
@@ -227,12 +257,19 @@ module irc_combiner_tb;
     logic [31:0] data;
   } timed_write_t;
 
+  typedef struct {
+    int          t;
+    logic [7:0]  address;
+    logic [31:0] data;
+  } timed_read_t;
+
   stimulus_entry_t stimulus[$];
   expected_entry_t expected[$];
   expected_entry_t observed[$];
   reset_entry_t    resets[$];
   config_entry_t   config_writes[$];
   timed_write_t    timed_writes[$];
+  timed_read_t     timed_reads[$];
   bit case_loaded = 0;
   int compared_bits = 0;
   int output_mismatches = 0;
@@ -269,6 +306,7 @@ module irc_combiner_tb;
     reset_entry_t r;
     config_entry_t c;
     timed_write_t w;
+    timed_read_t g;
     int valid;
     int antenna;
     int slot;
@@ -367,8 +405,27 @@ module irc_combiner_tb;
       $fclose(file);
     end
 
-    note($sformatf("case %0s: %0d config writes, %0d stimulus lines, %0d soft bits, %0d resets, %0d timed writes",
-                   name, config_writes.size(), stimulus.size(), expected.size(), resets.size(), timed_writes.size()));
+    // register reads
+    file = open_file({folder, "/registers.txt"}, 1);
+    if (file != 0) begin
+      line_number = 0;
+      last = -1;
+      while ($fgets(line, file) > 0) begin
+        line_number++;
+        if (skip_line(line)) continue;
+        fields = $sscanf(line, "%d %h %h", g.t, g.address, g.data);
+        if (fields != 3 || g.t <= last || g.t < 200) begin
+          report_error($sformatf("%0s/registers.txt line %0d unreadable or out of order", folder, line_number));
+          return 0;
+        end
+        last = g.t;
+        timed_reads.push_back(g);
+      end
+      $fclose(file);
+    end
+
+    note($sformatf("case %0s: %0d config writes, %0d stimulus lines, %0d soft bits, %0d resets, %0d timed writes, %0d register reads",
+                   name, config_writes.size(), stimulus.size(), expected.size(), resets.size(), timed_writes.size(), timed_reads.size()));
     case_loaded = 1;
     return 1;
   endfunction
@@ -381,6 +438,7 @@ module irc_combiner_tb;
     foreach (resets[k]) begin
       if (resets[k].stop > last) last = resets[k].stop;
     end
+    if (timed_reads.size() > 0 && timed_reads[$].t > last) last = timed_reads[$].t;
     return last;
   endfunction
 
@@ -802,8 +860,29 @@ module irc_combiner_tb;
     drive_idle();
   endtask
 
+  // registers.txt reads
+  int timed_read_checks = 0;
+
+  task automatic timed_read(input int k);
+    if (edge_number >= timed_reads[k].t) begin
+      report_error($sformatf("register read at edge %0d missed", timed_reads[k].t));
+      return;
+    end
+    wait_edge(timed_reads[k].t - 1);
+    read_check(timed_reads[k].address, timed_reads[k].data, OKAY, $sformatf(" (registers.txt, edge %0d)", timed_reads[k].t));
+    timed_read_checks++;
+  endtask
+
+  task automatic play_timed_reads();
+    foreach (timed_reads[k]) timed_read(k);
+  endtask
+
+  function automatic void timed_reads_not_played();
+    if (timed_reads.size() > 0) report_error($sformatf("this run does not play the case's %0d register reads", timed_reads.size()));
+  endfunction
+
   // check list
-  typedef enum int { CHECK_STATUS, CHECK_LEVEL } check_kind_t;
+  typedef enum int { CHECK_STATUS, CHECK_LEVEL, CHECK_REGISTER } check_kind_t;
 
   typedef struct {
     int          t;
@@ -982,6 +1061,7 @@ module irc_combiner_tb;
       if (strobes[k].t + 64 < case_end_edge - 100 && !core_reset_near(strobes[k].t + 64, 100, 100)) add_check(strobes[k].t + 64, CHECK_STATUS, k);
     end
     add_check(case_last_edge() + 100, CHECK_STATUS, -1);
+    foreach (timed_reads[k]) add_check(timed_reads[k].t, CHECK_REGISTER, k);
     if (levels) begin
       foreach (strobes[k]) begin
         if (!strobes[k].accepted || !strobes[k].processes || strobes[k].unsure) continue;
@@ -1005,6 +1085,10 @@ module irc_combiner_tb;
     foreach (checks[k]) begin
       if (checks[k].t <= edge_number + 4) begin
         report_error($sformatf("check at edge %0d missed", checks[k].t));
+        continue;
+      end
+      if (checks[k].kind == CHECK_REGISTER) begin
+        timed_read(checks[k].strobe_index);
         continue;
       end
       wait_edge(checks[k].t - 4);
@@ -1134,6 +1218,7 @@ module irc_combiner_tb;
       begin
         write_config();
         if (edge_number >= 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number));
+        play_timed_reads();
       end
     join
     void'(finish_case_checks());
@@ -1604,6 +1689,7 @@ module irc_combiner_tb;
 
   task automatic play_reset_case(input string name);
     if (!load_case(name)) return;
+    timed_reads_not_played();
     analyse_strobes();
     watchdog_edges = case_last_edge() + 60000;
     fork
@@ -1725,6 +1811,7 @@ module irc_combiner_tb;
 
   task automatic run_tsc_change();
     if (!load_case("tsc_change")) return;
+    timed_reads_not_played();
     if (timed_writes.size() == 0) report_error("case has no timed writes");
     analyse_strobes();
     watchdog_edges = case_last_edge() + 20000;
@@ -1744,6 +1831,7 @@ module irc_combiner_tb;
     string name;
     if (!$value$plusargs("case=%s", name)) name = "strobe";
     if (!load_case(name)) return;
+    timed_reads_not_played();
     analyse_strobes();
     watchdog_edges = case_last_edge() + 20000;
     fork
@@ -1777,6 +1865,7 @@ module irc_combiner_tb;
     if (!known) report_error($sformatf("unknown test '%0s'", test_name));
     finished = 1;
     if (error_count == 0) begin
+      note($sformatf("soft-bit outputs held at %0d edges, %0d registers.txt reads", hold_checks, timed_read_checks));
       $display("run %0s: %0d register accesses checked, no errors at edge %0d", test_name, register_checks, edge_number);
       $display("BENCH PASS");
     end else begin

@@ -76,7 +76,7 @@ def test_workload_ber():
 def test_committed_cases_match_model(tmp_path):
     for case in gen_cases.all_cases():
         gen_cases.write_case(case, tmp_path)
-        for name in ("config.txt", "stimulus.txt", "expected.txt", "resets.txt"):
+        for name in ("config.txt", "stimulus.txt", "expected.txt", "resets.txt", "writes.txt", "registers.txt"):
             made = tmp_path / case.name / name
             committed = gen_cases.CASES_DIR / case.name / name
             assert made.exists() == committed.exists()
