@@ -53,6 +53,76 @@ early: place
 
 ci-flow: check-floorplan check-floorplan-bad early
 
+# hand-off views
+HANDOFF = $(BUILD)/handoff
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RC_ss_100C_1v60 = max
+RC_tt_025C_1v80 = nom
+RC_ff_n40C_1v95 = min
+VIEW_SESSION = HANDOFF_ODB=$(HANDOFF_ODB) openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: handoff gds lef lib netlist spef sdc-views signoff
+.DELETE_ON_ERROR:
+
+handoff: gds lef lib netlist spef sdc-views
+
+gds: $(HANDOFF)/irc_combiner.gds
+lef: $(HANDOFF)/irc_combiner.lef
+lib: $(HANDOFF_CORNERS:%=$(HANDOFF)/irc_combiner_%.lib)
+netlist: $(HANDOFF)/irc_combiner.v
+spef: $(HANDOFF_CORNERS:%=$(HANDOFF)/irc_combiner_%.spef)
+sdc-views: $(HANDOFF)/irc_combiner_func.sdc $(HANDOFF)/irc_combiner_shift.sdc
+
+$(HANDOFF)/irc_combiner.gds: $(HANDOFF_GDS)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/irc_combiner.lef: $(HANDOFF_ODB) flow/handoff_lef.tcl
+	mkdir -p $(HANDOFF)/logs
+	HANDOFF_LEF=$@ $(VIEW_SESSION) flow/handoff_lef.tcl >$(HANDOFF)/logs/lef.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/lef.log; exit 1; }
+
+$(HANDOFF)/irc_combiner.v: $(HANDOFF_ODB) flow/handoff_netlist.tcl
+	mkdir -p $(HANDOFF)/logs
+	HANDOFF_VERILOG=$@ HANDOFF_PHYSICAL_VERILOG=$(HANDOFF)/irc_combiner_physical.v \
+	  $(VIEW_SESSION) flow/handoff_netlist.tcl >$(HANDOFF)/logs/netlist.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/netlist.log; exit 1; }
+
+$(HANDOFF)/irc_combiner_%.spef: $(HANDOFF_ODB) flow/handoff_spef.tcl
+	mkdir -p $(HANDOFF)/logs
+	rm -f $@
+	HANDOFF_RULES=$(RCX_RULES).$(RC_$*).calibre HANDOFF_SPEF=$@ \
+	  $(VIEW_SESSION) flow/handoff_spef.tcl >$(HANDOFF)/logs/spef_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/spef_$*.log; exit 1; }
+
+# write_timing_model would count the driving cell into every arc, so the model's sdc has none
+$(HANDOFF)/model.sdc: constraints/irc_combiner.sdc
+	mkdir -p $(HANDOFF)
+	sed '/^set_driving_cell/d' $< >$@
+
+$(HANDOFF)/irc_combiner_%.lib: $(HANDOFF)/irc_combiner_%.spef $(HANDOFF)/model.sdc $(VIEWS_DIR)/$(SRAM).lib flow/handoff_lib.tcl
+	mkdir -p $(HANDOFF)/logs
+	HANDOFF_LIBS="$(CELL_LIB)/sky130_fd_sc_hd__$*.lib $(VIEWS_DIR)/$(SRAM).lib" \
+	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
+	  $(VIEW_SESSION) flow/handoff_lib.tcl >$(HANDOFF)/logs/lib_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/lib_$*.log; exit 1; }
+
+$(HANDOFF)/irc_combiner_func.sdc: constraints/irc_combiner.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/irc_combiner_shift.sdc: constraints/irc_combiner_shift.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# sign-off: every step runs, then a summary
+signoff:
+	sh flow/signoff.sh $(RESULTS) $(BUILD)
+
 # tests
 PYTHON ?= /usr/bin/python3
 UNIT = $(BUILD)/unit

@@ -1,4 +1,4 @@
 read_db $::env(HANDOFF_ODB)
 
-# routing layers are blocked whole over the core, so only the pins are open to the top
+# every layer is blocked over the whole die, so the top reaches only the pins
 write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)

@@ -1,7 +1,7 @@
 read_db $::env(HANDOFF_ODB)
 
 # with physical cells
-write_verilog -include_pwr_gnd $::env(HANDOFF_DIR)/irc_combiner_physical.v
+write_verilog -include_pwr_gnd $::env(HANDOFF_PHYSICAL_VERILOG)
 
 # without taps, fill, decap and diodes
 set physical {}
@@ -12,4 +12,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/irc_combiner.v
+write_verilog -remove_cells $physical $::env(HANDOFF_VERILOG)

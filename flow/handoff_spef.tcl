@@ -9,3 +9,6 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
 write_spef $::env(HANDOFF_SPEF)
+if {![file exists $::env(HANDOFF_SPEF)]} {
+  error "no routed net to extract"
+}

@@ -59,3 +59,12 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# sram inputs with the kit's 0.04 ns limit
+[[timing.macro_pin]]
+name = [
+  "u_buffer.g_region[*].g_half[*].u_sram.u_macro/addr0",
+  "u_buffer.g_region[*].g_half[*].u_sram.u_macro/addr1",
+  "u_buffer.g_region[*].g_half[*].u_sram.u_macro/wmask0",
+]
+reason = "the sram's 0.04 ns input slew limit is met by no driver in the library; these pins are held to the sdc's set_max_transition of 1.0 ns"

@@ -1,0 +1,44 @@
+#!/bin/sh
+results=$1
+build=$2
+make=${MAKE:-make}
+summary=""
+failed=""
+
+step() {
+  name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    summary="${summary}PASS $name
+"
+  else
+    summary="${summary}FAIL $name
+"
+    failed="$failed $name"
+  fi
+}
+
+step final $make --no-print-directory final
+step signoff signoff run signoff/irc_combiner.toml
+step check-floorplan $make --no-print-directory check-floorplan
+step xcheck env BUILD="$build/checks" scripts/xcheck.sh
+step scan_shift env BUILD="$build/checks" scripts/scan_shift.sh "$results/6_final.odb"
+
+# clock report on signoff's own parasitics, else on the hand-off extraction
+spef=$build/signoff/irc_combiner/parasitics
+if [ -f "$spef/ss_100C_1v60.spef" ] && [ -f "$spef/tt_025C_1v80.spef" ] && [ -f "$spef/ff_n40C_1v95.spef" ]; then
+  spef="$spef/{corner}.spef"
+else
+  step spef $make --no-print-directory spef
+  spef="$build/handoff/irc_combiner_{corner}.spef"
+fi
+step clock_report scripts/clock_report.sh "$results/6_final.odb" "$build/checks/clock" "$spef"
+
+echo
+printf "%s" "$summary"
+if [ -n "$failed" ]; then
+  echo "FAIL signoff:$failed"
+  exit 1
+fi
+echo "PASS signoff: every step"
