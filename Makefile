@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: views synth floorplan place cts route final ci-flow check-floorplan check-floorplan-bad early clean-flow
+.PHONY: views synth floorplan place cts route final timing-report ci-flow check-floorplan check-floorplan-bad early clean-flow
 
 # flow
 views: $(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef
@@ -52,6 +52,13 @@ early: place
 	signoff run signoff/irc_combiner.toml --early $(RESULTS)/3_place.odb
 
 ci-flow: check-floorplan check-floorplan-bad early
+
+# slow-corner timing of one stage: make timing-report STAGE=3_place
+STAGE ?= 3_place
+timing-report:
+	STAGE_ODB=$(RESULTS)/$(STAGE).odb VIEWS_DIR=$(VIEWS_DIR) PROJECT_SDC=constraints/irc_combiner.sdc \
+	  CLOCK_TREE_BUILT=$(if $(filter 3_%,$(STAGE)),0,1) PARASITICS=$(if $(filter 5_% 6_%,$(STAGE)),grt,placement) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2 flow/report_timing.tcl
 
 # hand-off views
 HANDOFF = $(BUILD)/handoff

@@ -25,8 +25,9 @@ export SLOW_LIB_FILES = $(FD_SC_HD_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDI
 export FAST_LIB_FILES = $(FD_SC_HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # synthesis
-# abc's area script maps for delay here; the stock mapping missed the clock by 8 ns at the floorplan
-export ABC_AREA = 1
+# the stock adder map missed the clock by 8 ns at the floorplan; the speed script keeps
+# the cell count near the plan, and the rls is retimed for it
+export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
@@ -50,7 +51,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 
 # placement
-export PLACE_DENSITY = 0.50
+# the band holds about four times the cell area, so spread the logic to keep met1 and met2 routable
+export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -1,0 +1,51 @@
+Runs
+====
+
+Every figure is at the slow corner (ss, 100 C, 1.60 V) with 5% OCV and the
+SRAM's typical-only view derated by 10%, so figures that involve the SRAM
+paths are estimates. "Cells" is the synthesized count and "placed" the
+instances after placement, taps excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Cells
+   * - ``synth-rls-abc``
+     - RLS alone, both ABC scripts
+     - Synthesis
+     - +0.97 / +5.91 (no wires)
+     -
+     -
+     -
+     -
+     - 271,104 / 312,156
+     - 29,988 / 52,496
+   * - ``grt-area1``
+     - ``ABC_AREA = 1``, density 0.50
+     - Global route, stopped
+     - no setup violation after the tree
+     - 0
+     - repaired (166 buffers)
+     - 583 GCells, not converging
+     -
+     - 409,421
+     - 59,751
+   * - ``grt-speed-d50``
+     - ``ABC_AREA = 0``, density 0.50
+     - Global route, stopped
+     - -0.04 at placement
+     - -0.04
+     - +0.55 at placement
+     - 183 GCells at best, not converging
+     -
+     - 389,157
+     - 40,814
