@@ -1,4 +1,6 @@
-FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PDK ?= sky130A
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 WORK_HOME ?= $(BUILD)/flow
 VIEWS_DIR := $(BUILD)/views
