@@ -623,6 +623,56 @@ written 25 cycles before the filter next reads them. The reciprocal chain has
 step. Two assertions in ``irc_rls`` check that no update starts while another
 or a seed is running, and that no update runs past cycle 16 of the next slot.
 
+Size
+----
+
+The RLS multiplier count ``RLS_MULTIPLIERS`` (4 to 6) is the sizing
+parameter. The first full synthesis already lies above the planned 38,000
+placed cells at 4 multipliers, so the count is 4. Each further multiplier
+adds about 3,300 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Cells
+     - Source
+   * - ``irc_rls`` (4 multipliers)
+     - 28,843
+     - Flow synthesis of the unit alone
+   * - ``irc_trellis``
+     - 4,640
+     - Unit synthesis, delay-driven ABC
+   * - ``irc_st_filter``
+     - 2,753
+     - Unit synthesis
+   * - ``irc_burst_buffer`` and ``irc_buffer_pair``
+     - 1,790
+     - Unit synthesis, macros and ties excluded
+   * - ``irc_training``
+     - 1,078
+     - Unit synthesis
+   * - ``irc_regenerator``
+     - 889
+     - Unit synthesis
+   * - ``irc_axi_regs``, ``irc_status_flags``, ``irc_config_shadow``
+     - 527
+     - Unit synthesis
+   * - ``irc_sequencer``, ``irc_softbit_out``
+     - 334
+     - Unit synthesis
+   * - Whole block, flat
+     - 40,814
+     - Flow synthesis (run ``grt-speed-d50``)
+
+The unit figures come from separate syntheses and add up to about the flat
+count. The RLS engine is 1.75 times its estimate, mostly in the four lanes:
+each two-stage multiplier alone is about 3,300 cells, and the 12:1 operand
+selection, gains, weights and split accumulators make most of the rest.
+Scan, the clock tree and repair bring the flat count to 46,965 placed cells
+(run ``route-d30``).
+
 Clocks and modes
 ----------------
 
@@ -699,11 +749,14 @@ Floorplan
 ---------
 
 One 256x32 macro is 479.78 by 397.5 um, 190,713 um2, so the eight macros are
-1,525,700 um2. The first full synthesis gave 408,661 um2 of standard cells
-(run ``synth-full-1`` in the run records). At 46% starting utilization the
-core is (408,661 + 1,525,700) / 0.46 = 4.21 mm2, which at 1.5 to 1 is about
-2,512 by 1,674 um. The outline is computed from the synthesized area by the
-floorplan script and fixed at RTL freeze.
+1,525,700 um2. Synthesis with the speed script gives 389,157 um2 of standard
+cells (run ``grt-speed-d50``). At 46% starting utilization the core is
+(389,157 + 1,525,700) / 0.46 = 4.16 mm2, which at 1.5 to 1 is about 2,499 by
+1,666 um. The floorplan script computes this outline from the synthesized
+area, keeps the width, and rounds the height so that both macro rows have
+their top edge 0.8 um above a multiple of 6.9 um and lie within about 1 um of
+the core edge. That gives a core of 2,498.72 by 1,702.72 um. The outline is
+fixed at RTL freeze.
 
 The macros stand in two rows that face a central band. The north row holds
 the main antenna's regions in R0, so their port 0 pins face south. The south
@@ -711,8 +764,11 @@ row holds the diversity antenna's regions mirrored (MX), so their pins face
 north. In each row the even-timeslot pair is on the west and the
 odd-timeslot pair on the east, with 60 um between the macros of a pair and
 about 380 um at the centre. One row spans 4 x 479.78 + 2 x 60 + 380 = 2,419
-um, which leaves strips of about 45 um at each end of a 2,512 um core. The
-band between the rows is about 1,674 - 2 x 397.5 = 879 um high. The AXI pins
+um, which leaves strips of about 40 um at each end of the 2,499 um core. The
+band between the rows is 1,702.72 - 2 x 397.5 = 908 um high, about 2.27 mm2,
+against 0.39 mm2 of cells, so the logic is placed at a target density of
+0.30 to keep met1 and met2 routable (runs ``grt-area1`` and
+``grt-speed-d50``). The AXI pins
 and registers use the north gap, and the clock, reset and scan pins the
 south gap. Macros sit flush with the core edge, so no short rows appear
 beside them, and each row's top edge lies 0.8 um above a multiple of 6.9 um.
