@@ -43,3 +43,13 @@ Antenna repair with a 30% ratio margin inserted jumpers and diodes until
 
 With no overflow and a setup miss of 0.155 ns (1.2% of the period), the run
 went on to detailed routing.
+
+The early sign-off on this run's placed database passed every check that it
+makes::
+
+   PASS  lock         2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  placement    2 of 2 items passed
+   SIGNOFF PARTIAL irc_combiner (not signed off)

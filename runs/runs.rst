@@ -49,3 +49,13 @@ instances after placement, taps excluded.
      -
      - 389,157
      - 40,814
+   * - ``route-d30``
+     - ``ABC_AREA = 0``, density 0.30
+     - Detailed route
+     - -0.69 at placement, 0.00 after the tree, -0.155 at global route
+     - -2.54 at placement
+     - +0.41 after the tree, no violation at global route
+     - 0
+     - see the record
+     - 389,157
+     - 40,814
