@@ -43,6 +43,24 @@ Open: global routing converges at neither placement density tried so far
 sign-off timing, power or IR-drop figure yet, and the block is not signed
 off. The open items stand in `signoff/pending`. The RTL is not frozen.
 
+## Known weaknesses
+
+- The RLS engine's slack before wires (+3.8 ns at ss in unit synthesis) moves
+  by more than 1 ns with edits that change no function, because ABC maps long
+  carries as ripples of maj3 cells. The 46 endpoints left at global route are
+  in its scalar chain.
+- The RLS engine is 28,843 cells against an estimate of 16,500, so the block
+  is about a quarter above its planned size at the smallest multiplier count.
+- `s_axi_bready` and `s_axi_rready` reach the `bvalid` and `rvalid` flops
+  through one gate, because a registered ready would let a master take one
+  response twice. Every other input goes straight into a flop.
+- The bench holds both reset pins low from time 0, so from some random start
+  states three RTL assertions fire at the first clock edge, before the
+  asynchronous reset has acted. The runs still pass, and netlists carry no
+  assertions.
+- Seven mutant survivors change no port behaviour (run `mutants-1`), so no
+  port-level test can catch them.
+
 ## Using the repository
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
