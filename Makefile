@@ -59,7 +59,8 @@ ci-flow: check-floorplan check-floorplan-bad early
 STAGE ?= 3_place
 timing-report:
 	STAGE_ODB=$(RESULTS)/$(STAGE).odb VIEWS_DIR=$(VIEWS_DIR) PROJECT_SDC=constraints/irc_combiner.sdc \
-	  CLOCK_TREE_BUILT=$(if $(filter 3_%,$(STAGE)),0,1) PARASITICS=$(if $(filter 5_% 6_%,$(STAGE)),grt,placement) \
+	  CLOCK_TREE_BUILT=$(if $(filter 3_%,$(STAGE)),0,1) PARASITICS=$(if $(filter 6_final,$(STAGE)),spef,$(if $(filter 5_%,$(STAGE)),grt,placement)) \
+	  STAGE_SPEF=$(RESULTS)/6_final.spef \
 	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 2 flow/report_timing.tcl
 
 # hand-off views

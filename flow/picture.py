@@ -19,11 +19,12 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.add_missing_layers()
 
-# power straps hide everything below them
+# show signal metal only: fill outlines cover the rows, met5 straps hide the rest
+hidden = ("met5", "OUTLINE", "235/0", "li1", "mcon", "FILL")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    if properties.source.startswith("met5") or "met5" in properties.name:
+    if any(name in properties.source or name in properties.name for name in hidden):
         properties.visible = False
     layer.next()
 

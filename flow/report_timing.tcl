@@ -10,7 +10,9 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {$::env(PARASITICS) eq "grt"} {
+if {$::env(PARASITICS) eq "spef"} {
+  read_spef $::env(STAGE_SPEF)
+} elseif {$::env(PARASITICS) eq "grt"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

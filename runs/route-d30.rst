@@ -53,3 +53,78 @@ makes::
    PASS  sdc          21 of 21 items passed
    PASS  placement    2 of 2 items passed
    SIGNOFF PARTIAL irc_combiner (not signed off)
+
+Detailed routing
+----------------
+
+Detailed routing took 58 minutes on 8 threads. The first pass went from
+33,841 violations to 0 in its optimization iterations. Antenna repair on the
+routed wires then found 85 violations and inserted 168 diodes, and a second
+round 4 violations and 15 diodes. Each round was routed again to 0
+violations, and the last check found none::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The final database holds 56,794 standard cells (taps, fill and decap
+excluded) with 537,350 um2, 34,745 taps and the 8 macros, and the flow wrote
+6_final.gds. Timing on the flow's own extraction (``make timing-report
+STAGE=6_final``, slow corner, propagated clocks) is an estimate, because
+that extraction uses the platform's nominal rules and not the sign-off
+corners::
+
+   wns max 0.00
+   tns max 0.00
+   worst slack min -0.04
+
+   u_rls.g_lane[2].u_lane.acc_carry[1][2]$_SDFFCE_PN0P_/D   16.38  16.30  0.08 (MET)
+   u_rls.g_lane[3].u_lane.u_multiplier.addend_q[26]$_SDFF_PN0_/D   4.53  4.49  -0.04 (VIOLATED)
+
+   max slew
+   u_buffer.g_region[1].g_half[1].u_sram.u_macro/addr0[2]   1.00   1.75   -0.75 (VIOLATED)
+   max capacitance
+   u_buffer.g_region[1].g_half[0].u_sram.u_macro/dout0[20]  0.03   0.04   -0.01 (VIOLATED)
+
+Four hold endpoints at the slow corner miss by up to 0.04 ns, some SRAM
+address and write-enable pins see up to 1.75 ns of slew against the 1.0 ns
+that the SDC holds them to, and a few SRAM data outputs drive slightly more
+than their 0.03 pF limit. These are the work of the ECO stage, which was not
+run.
+
+The project's clock report on the final database (``scripts/clock_report.sh``,
+placement-estimated wires) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` flops, mean latency (ns)
+     - ``clk`` flop skew (ns)
+     - ``clk`` macros, mean latency (ns)
+     - ``axi_clk`` mean latency (ns)
+   * - ss_100C_1v60
+     - 4.566
+     - 0.630
+     - 4.653
+     - 1.014
+   * - tt_025C_1v80
+     - 2.620
+     - 0.381
+     - 2.661
+     - 0.588
+   * - ff_n40C_1v95
+     - 1.792
+     - 0.266
+     - 1.889
+     - 0.411
+
+Utilization on the final database is 49.5%. The ``clk`` tree is about 3.5 ns
+longer than the ``axi_clk`` tree at the slow corner, because the tree builder
+balances the 6,876 ``clk`` flops and the RLS clock gates among themselves and
+the 112 ``axi_clk`` flops apart. Paths between the two clocks are timed with
+the propagated trees and meet setup by +3.76 ns and hold by +0.40 ns, but the
+two trees should be balanced against each other before sign-off.
+
+Not run on this database: ``signoff run`` with all groups, gate-level
+simulation, the ECO stage and the hand-off views.

@@ -51,11 +51,11 @@ instances after placement, taps excluded.
      - 40,814
    * - ``route-d30``
      - ``ABC_AREA = 0``, density 0.30
-     - Detailed route
-     - -0.69 at placement, 0.00 after the tree, -0.155 at global route
-     - -2.54 at placement
-     - +0.41 after the tree, no violation at global route
+     - GDS
+     - -0.69 at placement, 0.00 after the tree, -0.155 at global route, 0.00 after routing (flow extraction, estimate)
+     - -2.54 at placement, 0.00 after routing
+     - -0.04 after routing (4 endpoints)
      - 0
-     - see the record
-     - 389,157
-     - 40,814
+     - 0 router violations, 0 antenna violations
+     - 389,157 synthesized, 537,350 final
+     - 40,814 synthesized, 56,794 final

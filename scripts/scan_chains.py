@@ -21,6 +21,7 @@ for line in open(liberty_path):
     found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
     if found:
         cell = found.group(1)
+        outputs[cell]
     found = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
     if found:
         pin = found.group(1)
@@ -84,6 +85,7 @@ for statement in re.findall(r"(?:\\\S+\s|[^;\\])+;?", text):
             loads[net].append((inst, pin_name))
     if position != len(connections):
         fail(f"unparsed connection in {inst}: {connections[position:position + 60]}")
+    # a cell without outputs (an antenna diode) is known once liberty lists it
     if master.startswith("sky130_fd_sc_hd__") and master not in outputs and pins[inst]:
         fail(f"cell {master} not in {liberty_path}")
 if modules != 1:

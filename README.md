@@ -7,48 +7,55 @@ equalizes each burst with a 12-tap space-time filter whose weights an RLS
 engine updates every symbol, followed by an 8-state max-log soft-output
 trellis. It is one flat hard block on sky130hd at 80 MHz.
 
-![placed layout, macros in two rows around the logic band](doc/layout.png)
+![routed layout, macros in two rows around the logic band](doc/layout.png)
 
-The figures below come from commit 79f0439 and the runs named in the last
+The figures below come from commit COMMIT and the runs named in the last
 column, whose records are in `runs/`. Timing is at the slow corner (ss,
-100 C, 1.60 V) with 5% OCV. The SRAM has a typical-only Liberty view, so
-every figure that involves an SRAM path is an estimate.
+100 C, 1.60 V) with 5% OCV and propagated clocks. The SRAM has a typical-only
+Liberty view, and the routed figures rest on the flow's nominal extraction,
+not on sign-off's corner extraction, so every timing figure here is an
+estimate. The picture shows met1 to met4 of the routed block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 12.5 ns at ss with OCV, 0.375 ns setup uncertainty | WNS -0.04 ns, TNS -0.04 ns after placement, ideal clocks | `grt-speed-d50` |
-| Hold | ss and ff, 0.05 ns uncertainty | +0.55 ns at ss after placement; not yet measured after routing | `grt-speed-d50` |
+| Core clock setup | 12.5 ns at ss with OCV, 0.375 ns uncertainty | WNS 0.00 ns, TNS 0.00 ns after routing; -0.69 ns after placement with ideal clocks | `route-d30` |
+| Hold | ss and ff, 0.05 ns uncertainty | -0.04 ns at ss on 4 RLS endpoints after routing | `route-d30` |
 | Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench `workload` |
 | Buffer read latency | at most 4 cycles | 4 cycles, RTL assertion and bench | bench, all runs |
 | Soft-bit offset | fixed for every carrier and burst | 88 cycles + 14,976 c + 96 slot(j), no mismatch in 5,555 soft bits | bench, all runs |
-| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `grt-speed-d50` |
-| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized, 47,076 placed with scan and repair | `grt-speed-d50` |
-| Outline | 1.5 to 1 at 46% starting utilization | 2,498.72 x 1,702.72 um core at 46% | `grt-speed-d50` |
-| Routing layers | signals met1 to met4 | met1 to met4 set; global routing not yet converged | `grt-speed-d50` |
-| Static IR drop | 3% per rail, SRAMs at 5 mW | not yet measured | |
+| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `route-d30` |
+| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized, 56,794 in the final layout with scan, tree, repair and antenna diodes | `route-d30` |
+| Outline | 1.5 to 1 at 46% starting utilization | 2,498.72 x 1,702.72 um core, 49.5% final utilization | `route-d30` |
+| Routing | signals on met1 to met4 | 0 overflow, 0 router violations, 0 antenna violations | `route-d30` |
+| Clock tree | | `clk` skew 0.63 ns at ss, 0.38 ns at tt; `axi_clk` 3.5 ns shorter than `clk` | `route-d30` |
+| Electrical | Liberty and SDC limits | SRAM inputs up to 1.75 ns slew against 1.0 ns; SRAM outputs slightly over 0.03 pF | `route-d30` |
+| Static IR drop | 3% per rail, SRAMs at 5 mW | not measured | |
 | Coverage | 90% lines and branches | 99.85% lines, 99.04% branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 9 survivors, 2 since caught | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20, 7 survivors that no port shows | `mutants-1` |
 
 ## Status
 
 Closed: the RTL at full size with every unit, the bit-exact and
 cycle-exact reference model, the self-checking bench (11 runs, all passing
 under `signoff run --only lock,design,bench`), coverage and mutants, the
-constraints of both modes, and the flow through detailed placement, where
-`signoff run --early` on the placed database gives SIGNOFF PARTIAL with no
+constraints of both modes, the flow to a routed GDS, and `signoff run
+--early` on the placed database, which gives SIGNOFF PARTIAL with no
 failure.
 
-Open: global routing converges at neither placement density tried so far
-(runs `grt-area1` and `grt-speed-d50`), so there is no routed layout, GDS,
-sign-off timing, power or IR-drop figure yet, and the block is not signed
-off. The open items stand in `signoff/pending`. The RTL is not frozen.
+Open: the whole `signoff run` has not been run on the routed layout, so the
+block is not signed off. The ECO stage for the last hold, slew and
+capacitance misses has not run, power and IR drop are not measured, the two
+clock trees are not balanced against each other, and the RTL is not frozen.
+The open items stand in `signoff/pending`.
 
 ## Known weaknesses
 
 - The RLS engine's slack before wires (+3.8 ns at ss in unit synthesis) moves
   by more than 1 ns with edits that change no function, because ABC maps long
-  carries as ripples of maj3 cells. The 46 endpoints left at global route are
-  in its scalar chain.
+  carries as ripples of maj3 cells. The tightest routed endpoints (+0.08 ns)
+  are in its lane accumulators.
+- The `clk` tree is about 3.5 ns longer than the `axi_clk` tree at ss. Paths
+  between them are timed and meet, but the trees are not balanced.
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
   is about a quarter above its planned size at the smallest multiplier count.
 - `s_axi_bready` and `s_axi_rready` reach the `bvalid` and `rvalid` flops
