@@ -9,8 +9,9 @@ trellis. It is one flat hard block on sky130hd at 80 MHz.
 
 ![routed layout, macros in two rows around the logic band](doc/layout.png)
 
-The figures below come from commit COMMIT and the runs named in the last
-column, whose records are in `runs/`. Timing is at the slow corner (ss,
+The figures below come from the RTL, constraints and flow settings of
+commit 79f0439, which later commits leave unchanged, and from the runs named
+in the last column, whose records are in `runs/`. Timing is at the slow corner (ss,
 100 C, 1.60 V) with 5% OCV and propagated clocks. The SRAM has a typical-only
 Liberty view, and the routed figures rest on the flow's nominal extraction,
 not on sign-off's corner extraction, so every timing figure here is an
