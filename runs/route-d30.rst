@@ -128,3 +128,23 @@ two trees should be balanced against each other before sign-off.
 
 Not run on this database: ``signoff run`` with all groups, gate-level
 simulation, the ECO stage and the hand-off views.
+
+Scan shift on the final database
+--------------------------------
+
+``scripts/scan_shift.sh`` on 6_final.odb traced eight chains of 983, 985,
+979, 983, 982, 982, 982 and 112 flops (6,988 in all) and shifted 96 bits
+through each. Seven chains passed. Chain 6 failed::
+
+   chain 6: scan_out = 1, expected bit 0 = 0
+   chain 6: length 982, 46 of 96 bits wrong
+   FAIL scan_shift chain 6 (46 of 96 bits wrong)
+
+Almost every other bit is wrong, which is what a chain that shifts one
+stage more or less than its traced length gives. The cause is not yet
+found. One candidate is a hand-over between a flop on a gated RLS bank clock
+and one on the free clock, where the zero-delay simulation lets the later
+flop take the new value; the other is a real hold miss on a shift path, which
+the slow-corner report above does not cover. The miss stays listed until the
+chain is traced cell by cell and the shift-mode hold is read at the fast
+corner.

@@ -27,6 +27,7 @@ estimate. The picture shows met1 to met4 of the routed block.
 | Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `route-d30` |
 | Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized, 56,794 in the final layout with scan, tree, repair and antenna diodes | `route-d30` |
 | Outline | 1.5 to 1 at 46% starting utilization | 2,498.72 x 1,702.72 um core, 49.5% final utilization | `route-d30` |
+| Scan | eight chains, shift through each | 7 of 8 chains shift correctly; chain 6 fails in 46 of 96 bits | `route-d30` |
 | Routing | signals on met1 to met4 | 0 overflow, 0 router violations, 0 antenna violations | `route-d30` |
 | Clock tree | | `clk` skew 0.63 ns at ss, 0.38 ns at tt; `axi_clk` 3.5 ns shorter than `clk` | `route-d30` |
 | Electrical | Liberty and SDC limits | SRAM inputs up to 1.75 ns slew against 1.0 ns; SRAM outputs slightly over 0.03 pF | `route-d30` |
@@ -44,8 +45,8 @@ constraints of both modes, the flow to a routed GDS, and `signoff run
 failure.
 
 Open: the whole `signoff run` has not been run on the routed layout, so the
-block is not signed off. The ECO stage for the last hold, slew and
-capacitance misses has not run, power and IR drop are not measured, the two
+block is not signed off. Chain 6 fails the scan shift simulation. The ECO stage for the last hold,
+slew and capacitance misses has not run, power and IR drop are not measured, the two
 clock trees are not balanced against each other, and the RTL is not frozen.
 The open items stand in `signoff/pending`.
 
