@@ -148,3 +148,20 @@ flop take the new value; the other is a real hold miss on a shift path, which
 the slow-corner report above does not cover. The miss stays listed until the
 chain is traced cell by cell and the shift-mode hold is read at the fast
 corner.
+
+Sign-off layout checks
+----------------------
+
+``signoff run signoff/irc_combiner.toml --only placement,macros,grid,antenna``
+on the final database passed every item of the four checks. Their only
+failures were the open-item rows for those checks, which are now removed::
+
+   FAIL  placement    4 of 5 items passed, 81 s
+           fail pending/*: nothing fails under the pending row irc_combiner:placement: remove the row
+   FAIL  grid         7 of 8 items passed, 134 s
+   FAIL  macros       7 of 8 items passed, 141 s
+   FAIL  antenna      1 of 2 items passed, 192 s
+   figures: die_area_um2=4.3713e+06 core_area_um2=4.2546e+06 cell_area_um2=5.3735e+05
+
+Not run: routing, the decks, timing, power and IR drop, and the function and
+logic groups on the netlist.
