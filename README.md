@@ -28,7 +28,7 @@ estimate. The picture shows met1 to met4 of the routed block.
 | Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized, 56,794 in the final layout with scan, tree, repair and antenna diodes | `route-d30` |
 | Outline | 1.5 to 1 at 46% starting utilization | 2,498.72 x 1,702.72 um core, 49.5% final utilization | `route-d30` |
 | Scan | eight chains, shift through each | 7 of 8 chains shift correctly; chain 6 fails in 46 of 96 bits | `route-d30` |
-| Routing | signals on met1 to met4 | 0 overflow, 0 router violations; sign-off's placement, macros, grid and antenna checks pass | `route-d30` |
+| Routing | signals on met1 to met4 | 0 overflow, 0 router violations; sign-off's placement, macros, grid, antenna and routing checks pass | `route-d30` |
 | Clock tree | | `clk` skew 0.63 ns at ss, 0.38 ns at tt; `axi_clk` 3.5 ns shorter than `clk` | `route-d30` |
 | Electrical | Liberty and SDC limits | SRAM inputs up to 1.75 ns slew against 1.0 ns; SRAM outputs slightly over 0.03 pF | `route-d30` |
 | Static IR drop | 3% per rail, SRAMs at 5 mW | not measured | |
@@ -44,8 +44,8 @@ constraints of both modes, the flow to a routed GDS, and `signoff run
 --early` on the placed database, which gives SIGNOFF PARTIAL with no
 failure.
 
-Open: of the whole `signoff run`, only the placement, macros, grid and
-antenna checks have been run on the routed layout (all pass), so the block
+Open: of the whole `signoff run`, only the placement, macros, grid,
+antenna and routing checks have been run on the routed layout (all pass), so the block
 is not signed off. Chain 6 fails the scan shift simulation. The ECO stage for the last hold,
 slew and capacitance misses has not run, power and IR drop are not measured, the two
 clock trees are not balanced against each other, and the RTL is not frozen.
