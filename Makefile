@@ -181,7 +181,7 @@ unit-axi:
 	$(UNIT)/axi/Virc_axi_tb | grep '^PASS'
 
 bench:
-	signoff run signoff/irc_combiner.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/bench
+	signoff run signoff/irc_combiner.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
 
 xcheck:
 	bash scripts/xcheck.sh

@@ -32,7 +32,9 @@ message=${plusargs#FAIL scan_chains }
 echo "$plusargs" >"$build/plusargs.txt"
 
 # shift
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s irc_scan_shift_tb -o "$build/shift.vvp" \
+# flops take the kit's unit delay while clock buffers and gates stay at zero; with zero delay
+# a flop on a shallower clock branch updates before its successor samples, and the chain skips a stage
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s irc_scan_shift_tb -o "$build/shift.vvp" \
   "$root/tb/irc_scan_shift_tb.sv" "$netlist" "$root/tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" >"$build/build.log" 2>&1 \
   || fail "iverilog failed, see $build/build.log"

@@ -2,6 +2,9 @@ include = "signoff/irc_combiner.limits.toml"
 design = "design.json"
 patience = 4
 
+# axi_clk is divided from clk outside the block, with its rising edges on every second clk rise
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/flow/results/sky130hd/irc_combiner/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/irc_combiner/base/6_final.odb"
@@ -25,6 +28,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers only OKAY and SLVERR, which differ in bit 1"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+  "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are 16 bits wide and word aligned, so the byte offset, the upper data half and its strobes select nothing"
 
 [[crossing]]
 scheme = "reset"
