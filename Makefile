@@ -7,18 +7,20 @@ VIEWS_DIR := $(BUILD)/views
 NUM_CORES := 8
 RESULTS = $(WORK_HOME)/results/sky130hd/irc_combiner/base
 
+# the platform sets its stream map after the design's settings, so the copy is given here
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
-	WORK_HOME=$(WORK_HOME) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(NUM_CORES)
+	WORK_HOME=$(WORK_HOME) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(NUM_CORES) \
+	KLAYOUT_TECH_FILE=$(VIEWS_DIR)/sky130hd.lyt
 
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: views synth floorplan place cts route final timing-report ci-flow check-floorplan check-floorplan-bad early clean-flow
+.PHONY: views synth floorplan place cts route final eco timing-report ci-flow check-floorplan check-floorplan-bad early clean-flow
 
 # flow
-views: $(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef
+views: $(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef $(VIEWS_DIR)/sky130hd.lyt
 
-$(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef: flow/views.sh
+$(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef $(VIEWS_DIR)/sky130hd.lyt: flow/views.sh
 	mkdir -p $$(readlink -f $(BUILD))
 	sh flow/views.sh $(VIEWS_DIR)
 
@@ -38,6 +40,11 @@ route: views
 	$(ORFS) route
 
 final: views
+	$(ORFS) finish
+
+# the eco runs in the fill step, so this restarts the flow there
+eco: views
+	rm -f $(RESULTS)/6_* $(RESULTS)/5_4_eco.odb
 	$(ORFS) finish
 
 clean-flow:
@@ -128,6 +135,28 @@ $(HANDOFF)/irc_combiner_func.sdc: constraints/irc_combiner.sdc
 $(HANDOFF)/irc_combiner_shift.sdc: constraints/irc_combiner_shift.sdc
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+# own checks of the final database; SPEF as a path with {corner} for the corner name
+CHECK_SPEF ?= $(RESULTS)/6_final.spef
+.PHONY: clock-report clock-slew scan-shift own-checks-bad-final
+
+clock-report:
+	bash scripts/clock_report.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock '$(CHECK_SPEF)'
+
+clock-slew:
+	VIEWS_DIR=$(VIEWS_DIR) bash scripts/clock_slew.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock_slew '$(CHECK_SPEF)'
+
+scan-shift:
+	BUILD=$(BUILD)/checks bash scripts/scan_shift.sh $(RESULTS)/6_final.odb
+
+# each must fail on its bad input with its own FAIL line
+own-checks-bad-final:
+	! CLOCK_MODES=unclocked:tests/cases/clock_report_bad/unclocked.sdc \
+	  bash scripts/clock_report.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock_bad > $(BUILD)/clock_report_bad.log 2>&1
+	grep -q '^FAIL clock_report unclocked ss_100C_1v60: clk reaches no flop' $(BUILD)/clock_report_bad.log
+	! VIEWS_DIR=$(VIEWS_DIR) CLOCK_MODES=tight:tests/cases/clock_slew_bad/tight.sdc CLOCK_CORNERS=ss_100C_1v60 \
+	  bash scripts/clock_slew.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock_slew_bad $(RESULTS)/6_final.spef > $(BUILD)/clock_slew_bad.log 2>&1
+	grep -q '^FAIL clock_slew tight ss_100C_1v60: .* [1-9][0-9]* over$$' $(BUILD)/clock_slew_bad.log
 
 # sign-off: every step runs, then a summary
 signoff:

@@ -23,9 +23,9 @@ step final $make --no-print-directory final
 step signoff signoff run signoff/irc_combiner.toml
 step check-floorplan $make --no-print-directory check-floorplan
 step xcheck env BUILD="$build/checks" scripts/xcheck.sh
-step scan_shift env BUILD="$build/checks" scripts/scan_shift.sh "$results/6_final.odb"
+step scan_shift $make --no-print-directory scan-shift
 
-# clock report on signoff's own parasitics, else on the hand-off extraction
+# clock checks on signoff's own parasitics, else on the hand-off extraction
 spef=$build/signoff/irc_combiner/parasitics
 if [ -f "$spef/ss_100C_1v60.spef" ] && [ -f "$spef/tt_025C_1v80.spef" ] && [ -f "$spef/ff_n40C_1v95.spef" ]; then
   spef="$spef/{corner}.spef"
@@ -33,7 +33,10 @@ else
   step spef $make --no-print-directory spef
   spef="$build/handoff/irc_combiner_{corner}.spef"
 fi
-step clock_report scripts/clock_report.sh "$results/6_final.odb" "$build/checks/clock" "$spef"
+step clock_report $make --no-print-directory clock-report "CHECK_SPEF=$spef"
+step clock_slew $make --no-print-directory clock-slew "CHECK_SPEF=$spef"
+step own-checks-bad-final $make --no-print-directory own-checks-bad-final
+step handoff $make --no-print-directory handoff
 
 echo
 printf "%s" "$summary"

@@ -13,3 +13,11 @@ sed '/max_transition *: *0\.04 *;/d' "$kit/lib/${sram}_TT_1p8V_25C.lib" >"$out/$
 sed -e 's/^VERSION 5\.4 ;/VERSION 5.7 ;/' \
     -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' \
     "$kit/lef/$sram.lef" >"$out/$sram.lef"
+
+# the platform's stream map sends def fill to the lef layer numbers; sky130 keeps metal fill on its own layers
+sed -e "s|'met1.drawing : 68/20';|&'met1.FILL : 36/28';|" \
+    -e "s|'met2.drawing : 69/20';|&'met2.FILL : 41/28';|" \
+    -e "s|'met3.drawing : 70/20';|&'met3.FILL : 34/28';|" \
+    -e "s|'met4.drawing : 71/20';|&'met4.FILL : 51/28';|" \
+    -e "s|'met5.drawing : 72/20';|&'met5.FILL : 59/28';|" \
+    "$FLOW_HOME/platforms/sky130hd/sky130hd.lyt" >"$out/sky130hd.lyt"

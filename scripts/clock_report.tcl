@@ -99,84 +99,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# clock path slew limits as the sdc set them
-set limits {}
-set written [file join $::env(CLOCK_OUT) $::env(CLOCK_MODE)_$::env(CLOCK_CORNER)_written.sdc]
-write_sdc $written
-set stream [open $written]
-foreach line [split [read $stream] \n] {
-  if {![regexp {^set_max_transition -clock_path (.*) \[get_clocks \{?([^\]\}]*)\}?\]$} $line -> options clock_names]} continue
-  set value [lindex $options end]
-  set edges [expr {"-rise" in $options ? "rise" : ("-fall" in $options ? "fall" : "rise fall")}]
-  foreach clock_name $clock_names {
-    foreach rise_fall $edges {
-      dict set limits $clock_name $rise_fall $value
-    }
-  }
-}
-close $stream
-
-# every pin of each limited tree, from the register clock pins back to the source
-set slews [open $base.slew.tsv w]
-puts $slews "pin\tclock\tslew_ns\tlimit_ns"
-set over 0
-set checked 0
-dict for {clock_name clock_limits} $limits {
-  set clock [get_clocks $clock_name]
-  set seen [dict create]
-  set pending [get_pins -quiet [all_registers -clock $clock -clock_pins] -filter "is_clock == 1"]
-  for {set index 0} {$index < [llength $pending]} {incr index} {
-    set pin [lindex $pending $index]
-    set pin_name [get_full_name $pin]
-    if {[dict exists $seen $pin_name]} continue
-    dict set seen $pin_name 1
-    set worst 0
-    set worst_limit ""
-    dict for {rise_fall limit} $clock_limits {
-      set slew [get_property $pin slew_max_$rise_fall]
-      if {![string is double -strict $slew]} {
-        fail "no slew at $pin_name"
-      }
-      if {$worst_limit eq "" || $slew - $limit > $worst - $worst_limit} {
-        set worst $slew
-        set worst_limit $limit
-      }
-    }
-    incr checked
-    puts $slews "$pin_name\t$clock_name\t[format %.3f $worst]\t$worst_limit"
-    if {$worst > $worst_limit} {
-      incr over
-      if {$over <= 3} {
-        puts [format "slew %.3f ns over %s ns at %s (%s)" $worst $worst_limit $pin_name $clock_name]
-      }
-    }
-
-    # driver of this pin's net, then the driver cell's clock inputs
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict exists $seen net:[get_full_name $net]]} continue
-    dict set seen net:[get_full_name $net] 1
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      lappend pending $driver
-      foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-        if {[get_property $input is_clock]} {
-          lappend pending $input
-        }
-      }
-    }
-  }
-}
-close $slews
 close $summary
 
-if {[dict size $limits] == 0} {
-  set slew_result "no clock path slew limit in the sdc"
-} else {
-  set slew_result "$checked clock tree pins against [join [dict keys $limits] {, }] limits, $over over"
-}
-if {$over > 0} {
-  lappend errors "$over clock tree pins over the slew limit"
-}
 if {[llength $errors] > 0} {
-  fail "[join $errors {; }] ($slew_result)"
+  fail [join $errors {; }]
 }
-puts "PASS $name: utilization $utilization%, $slew_result"
+puts "PASS $name: utilization $utilization%"

@@ -116,8 +116,8 @@ module irc_combiner_tb;
   bit    finished = 0;
 
   // reset sources
-  bit core_reset_bench = 1;
-  bit axi_reset_bench = 1;
+  bit core_reset_bench = 0;
+  bit axi_reset_bench = 0;
   bit core_reset_case = 0;
   bit axi_reset_case = 0;
 
@@ -815,6 +815,10 @@ module irc_combiner_tb;
     test_mode = 0;
     scan_in = 0;
     drive_idle();
+
+    // assert the resets 1 ns in, before the first clock rise at half a period. a pin held low from
+    // time 0 has no falling edge, so the flops would keep their start values until that rise.
+    #1;
     core_reset_bench = 1;
     axi_reset_bench = 1;
     repeat (12) @(negedge clk);
