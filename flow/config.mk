@@ -73,6 +73,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/antenna.tcl
 export USE_FILL = 1
 export SKIP_REPORT_METRICS = 1
 
+# eco on the routed database, ahead of metal fill
+# the fill step drops the platform's cell list, so the eco gets its own copy
+export PRE_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/eco.tcl
+export ECO_DONT_USE_CELLS = $(DONT_USE_CELLS)
+
 # repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
