@@ -136,6 +136,15 @@ $(HANDOFF)/irc_combiner_shift.sdc: constraints/irc_combiner_shift.sdc
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
+# layout picture of the final database, committed as doc/layout.png
+PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
+PICTURE_PNG ?= doc/layout.png
+.PHONY: picture
+picture:
+	PICTURE_LAYOUT=$(RESULTS)/6_final.def PICTURE_PNG=$(PICTURE_PNG) \
+	  PICTURE_LEFS="$(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(VIEWS_DIR)/$(SRAM).lef" \
+	  $${PYTHON_EXE:-python3} flow/picture.py
+
 # own checks of the final database; SPEF as a path with {corner} for the corner name
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
 .PHONY: clock-report clock-slew scan-shift own-checks-bad-final

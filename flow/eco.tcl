@@ -1,23 +1,26 @@
-# routed-database eco: slew, capacitance and hold repaired on extracted wires, then
-# only the touched nets are routed again
+# routed-database eco: slew, capacitance, setup and hold repaired on extracted wires,
+# then every signal net routed again
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set eco_dir $::env(RESULTS_DIR)/eco
-file mkdir $eco_dir
+set ::eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $::eco_dir
 
 # extraction per corner, with the via resistances that sign-off uses
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set ::rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
   [$tech findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-foreach {corner rc} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$rc.calibre
-  write_spef $eco_dir/$corner.spef
+proc extract_corners {} {
+  foreach {corner rc} {slow max fast min} {
+    extract_parasitics -ext_model_file $::rules.$rc.calibre
+    write_spef $::eco_dir/$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::eco_dir/$corner.spef
+  }
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/$corner.spef
-}
+extract_corners
 
 puts "eco: before repair"
 report_worst_slack -max
@@ -101,24 +104,8 @@ foreach clock [all_clocks] {
 }
 puts "eco: $delayed clock buffers ahead of port registers"
 
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement -verbose
-
 # every signal net is routed again, because the router reads some of its own earlier
 # wires as diagonal (DRT-1010) and finds no access to pins beside them (DRT-1231)
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
-    incr changed
-  }
-}
-puts "eco: $changed instances added, moved or changed"
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
@@ -127,8 +114,32 @@ foreach net [$block getNets] {
   }
 }
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# diodes go in ahead of the repair, so that it sees their load
 repair_antennas -iterations 5 -ratio_margin 30
-check_placement
+
+# nets that the repair adds or changes take global-route estimates; the rest keep the extracted wires
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $::eco_dir/$corner.spef
+}
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+    incr changed
+  }
+}
+puts "eco: $changed instances added, moved or changed"
 
 # detailed route and antennas
 set route_args [list -save_guide_updates -verbose 1 \
@@ -150,13 +161,7 @@ check_placement
 global_connect
 
 # timing on fresh extraction
-foreach {corner rc} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$rc.calibre
-  write_spef $eco_dir/$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/$corner.spef
-}
+extract_corners
 puts "eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
