@@ -758,6 +758,14 @@ their top edge 0.8 um above a multiple of 6.9 um and lie within about 1 um of
 the core edge. That gives a core of 2,498.72 by 1,702.72 um. The outline is
 fixed at RTL freeze.
 
+The RTL is frozen as of commit 485d110, whose netlist is the one that
+``route-d30`` placed and routed. The frozen netlist has 40,814 cells and
+389,157 um2 of standard cells, so the outline above stands. With the margins
+for the macro rows and the tap columns, the die is 2,518.96 by 1,735.36 um,
+4.371 mm2. The sign-off configuration holds the die to this outline as
+goals. From freeze on, an RTL change needs a reason from a report, a review
+or a failing test.
+
 The macros stand in two rows that face a central band. The north row holds
 the main antenna's regions in R0, so their port 0 pins face south. The south
 row holds the diversity antenna's regions mirrored (MX), so their pins face

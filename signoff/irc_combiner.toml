@@ -10,6 +10,17 @@ synth = "build/flow/results/sky130hd/irc_combiner/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/irc_combiner/base/6_final.odb"
 gds = "build/flow/results/sky130hd/irc_combiner/base/6_final.gds"
 
+# outline at rtl freeze
+[[goal]]
+figure = "die_width_um"
+min = 2518.9
+max = 2519.0
+
+[[goal]]
+figure = "die_height_um"
+min = 1735.3
+max = 1735.4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/irc_combiner.sdc"]
