@@ -160,11 +160,5 @@ filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 check_placement
 global_connect
 
-# timing on fresh extraction
-extract_corners
-puts "eco: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
-
+# no extraction from here on: extract_parasitics drops the router's min-area patches
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
