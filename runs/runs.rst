@@ -59,3 +59,13 @@ instances after placement, taps excluded.
      - 0 router violations, 0 antenna violations
      - 389,157 synthesized, 537,350 final
      - 40,814 synthesized, 56,794 final
+   * - ``eco-d30``
+     - ECO on ``route-d30``: extracted repair, every net routed again
+     - GDS
+     - +0.122 (sign-off, ``signoff-eco``)
+     - 0.00
+     - +0.054 at ff, +0.126 at tt
+     - 0
+     - 0 router violations; 958 met3 min-area and 2 met1 spacing errors in the decks (patches dropped)
+     - 550,036 final
+     - 59,462 final
