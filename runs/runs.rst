@@ -66,6 +66,6 @@ instances after placement, taps excluded.
      - 0.00
      - +0.054 at ff, +0.126 at tt
      - 0
-     - 0 router violations; 958 met3 min-area and 2 met1 spacing errors in the decks (patches dropped)
+     - 0 at the router; 961 markers in sign-off's checker and 960 in the decks, from dropped min-area patches
      - 550,036 final
      - 59,462 final

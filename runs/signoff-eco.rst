@@ -73,3 +73,10 @@ Liberty and 5 mW for each SRAM, so they are estimates):
      - 22 of 22 items, synthesized and final netlists, three random starts and all ones
    * - Coverage, mutants
      - 99.85% lines, 99.04% branches; 90% and 80% caught
+
+``make signoff`` from a clean clone (commit 61faf70 through routing, whose
+``5_route.odb`` matched ``route-d30`` bit for bit, then continued at commit
+2d48a7e from the ECO stage) gave the same sign-off verdict, and every own
+step passed: final, check-floorplan, xcheck, scan_shift, clock_report,
+clock_slew (worst 0.792 ns against 1.0 ns), own-checks-bad-final and
+handoff.

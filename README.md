@@ -7,56 +7,78 @@ equalizes each burst with a 12-tap space-time filter whose weights an RLS
 engine updates every symbol, followed by an 8-state max-log soft-output
 trellis. It is one flat hard block on sky130hd at 80 MHz.
 
-![routed layout, macros in two rows around the logic band](doc/layout.png)
+![routed layout after the ECO, macros in two rows around the logic band](doc/layout.png)
 
-The figures below come from the RTL, constraints and flow settings of
-commit 79f0439, which later commits leave unchanged, and from the runs named
-in the last column, whose records are in `runs/`. Timing is at the slow corner (ss,
-100 C, 1.60 V) with 5% OCV and propagated clocks. The SRAM has a typical-only
-Liberty view, and the routed figures rest on the flow's nominal extraction,
-not on sign-off's corner extraction, so every timing figure here is an
-estimate. The picture shows met1 to met4 of the routed block.
+The figures below come from the runs named in the last column, whose
+records are in `runs/`. The layout and its sign-off (`signoff-eco`) were made
+by the flow of commit eca37c0 from the RTL frozen at commit 485d110. Commit
+b703412 changed only the end of the ECO stage, so that the router's
+min-area patches are kept, and its database has not yet been through
+sign-off. Timing is sign-off's, on extracted wires with 5% OCV and
+propagated clocks. The SRAM has a typical-only Liberty view, so paths through
+it, power and IR drop are estimates. The picture shows met1 to met4 of the
+routed block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup | 12.5 ns at ss with OCV, 0.375 ns uncertainty | WNS 0.00 ns, TNS 0.00 ns after routing; -0.69 ns after placement with ideal clocks | `route-d30` |
-| Hold | ss and ff, 0.05 ns uncertainty | -0.04 ns at ss on 4 RLS endpoints after routing | `route-d30` |
-| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench `workload` |
+| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.122 ns at ss, +3.26 ns at tt, +4.04 ns at ff (`func`); `shift` +20.2 ns | `signoff-eco` |
+| Hold | every corner, 0.05 ns uncertainty | +0.384 ns at ss, +0.126 ns at tt, +0.054 ns at ff, both modes | `signoff-eco` |
+| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | `signoff-eco` bench |
 | Buffer read latency | at most 4 cycles | 4 cycles, RTL assertion and bench | bench, all runs |
 | Soft-bit offset | fixed for every carrier and burst | 88 cycles + 14,976 c + 96 slot(j), no mismatch in 5,555 soft bits | bench, all runs |
-| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `route-d30` |
-| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized, 56,794 in the final layout with scan, tree, repair and antenna diodes | `route-d30` |
-| Outline | 1.5 to 1 at 46% starting utilization | 2,498.72 x 1,702.72 um core, 49.5% final utilization | `route-d30` |
-| Scan | eight chains, shift through each | 7 of 8 chains shift correctly; chain 6 fails in 46 of 96 bits | `route-d30` |
-| Routing | signals on met1 to met4 | 0 overflow, 0 router violations; sign-off's placement, macros, grid, antenna and routing checks pass | `route-d30` |
-| Clock tree | | `clk` skew 0.63 ns at ss, 0.38 ns at tt; `axi_clk` 3.5 ns shorter than `clk` | `route-d30` |
-| Electrical | Liberty and SDC limits | SRAM inputs up to 1.75 ns slew against 1.0 ns; SRAM outputs slightly over 0.03 pF | `route-d30` |
-| Static IR drop | 3% per rail, SRAMs at 5 mW | not measured | |
-| Coverage | 90% lines and branches | 99.85% lines, 99.04% branches | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20, 7 survivors that no port shows | `mutants-1` |
+| Gate-level simulation | bench on synthesized and final netlists | 22 of 22 items, three random starts and all ones | `signoff-eco` |
+| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-eco` |
+| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized; 59,462 in the final layout with scan, tree, repair and antenna diodes | `route-d30`, `signoff-eco` |
+| Outline | 1.5 to 1 at 46% starting utilization | die 2,518.96 x 1,735.36 um (4.371 mm2), core 2,498.72 x 1,702.72 um, 49.8% final utilization | `signoff-eco` |
+| Scan | eight chains, shift through each | all 8 chains shift 96 bits without error (983, 985, 979, 983, 982, 982, 982 and 112 flops) | `scan_shift` in `make signoff` at commit eca37c0 |
+| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps | port skew 0.380 ns, clock slew 103 ps; `clk` latency 4.01 ns, skew 0.82 ns at ss | `signoff-eco` |
+| Electrical | Liberty and SDC limits | 76 pins over the 1.0 ns slew limit at ss, worst 1.373 ns; no capacitance miss | `signoff-eco` |
+| Routing and DRC | signals on met1 to met4, clean decks | 958 met3 min-area and 2 met1 spacing errors from dropped router patches; LVS clean | `signoff-eco` |
+| Power | | 113.6 mW at tt on the workload, 52.4 mW of it in the SRAMs (estimate) | `signoff-eco` |
+| Static IR drop | 3% per rail, SRAMs at 5 mW | 0.28% (estimate) | `signoff-eco` |
+| Coverage | 90% lines and branches | 99.85% lines, 99.04% branches | `signoff-eco` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20, 7 survivors that no port shows | `signoff-eco`, `mutants-1` |
 
 ## Status
 
-Closed: the RTL at full size with every unit, the bit-exact and
-cycle-exact reference model, the self-checking bench (11 runs, all passing
-under `signoff run --only lock,design,bench`), coverage and mutants, the
-constraints of both modes, the flow to a routed GDS, and `signoff run
---early` on the placed database, which gives SIGNOFF PARTIAL with no
-failure.
+The RTL is frozen at commit 485d110 with its outline, which the sign-off
+configuration holds as goals. From here on an RTL change needs a reason from
+a report, a review or a failing test.
 
-Open: of the whole `signoff run`, only the placement, macros, grid,
-antenna and routing checks have been run on the routed layout (all pass), so the block
-is not signed off. Chain 6 fails the scan shift simulation. The ECO stage for the last hold,
-slew and capacitance misses has not run, power and IR drop are not measured, the two
-clock trees are not balanced against each other, and the RTL is not frozen.
-The open items stand in `signoff/pending`.
+Closed: the full-size RTL, model and bench; the routed GDS with its ECO
+stage; sign-off's structure, equivalence, bench, gate-level simulation,
+crossings, coverage, mutants, timing in both modes at every corner, clocks,
+power, IR drop, LVS, placement, grid and antenna checks; the project's own
+checks (scan shift through every chain, the four-state X check, the clock
+report and the clock-path slew check, each seen to fail on its bad input);
+`make signoff` and the hand-off views.
+
+Open, so the block is not signed off (rows in `signoff/pending`):
+
+- 958 met3 min-area and 2 met1 spacing errors, because the ECO stage's last
+  extraction dropped the router's patches. The stage no longer extracts after
+  routing (commit b703412), and that database still needs its sign-off run.
+- 76 pins over the slew limit at ss, on nets whose new routes are longer
+  than the extracted routes that the ECO repaired against. A second ECO
+  round, or a wider margin on the nets it reroutes, is the next step.
+
+`irc_combiner` is the only level, so flat timing across a hierarchy does not
+apply.
 
 ## Known weaknesses
 
+- The ECO stage routes every signal net again, because the router reads some
+  of its own earlier wires as diagonal (DRT-1010) and loses pin access beside
+  them (DRT-1231) when only the changed nets are rerouted. The stage takes
+  71 minutes on 8 threads.
+- The gated branches of the RLS banks arrive about 1.2 ns before the
+  `clk_regs` branch at ss. Hold buffers cover the scan links between them,
+  and five clock buffers bring the one port register on such a branch (the
+  end of chain 6) to the port mean.
 - The RLS engine's slack before wires (+3.8 ns at ss in unit synthesis) moves
   by more than 1 ns with edits that change no function, because ABC maps long
-  carries as ripples of maj3 cells. The tightest routed endpoints (+0.08 ns)
-  are in its lane accumulators.
+  carries as ripples of maj3 cells. The tightest routed endpoints are in its
+  lane accumulators.
 - The `clk` tree is about 3.5 ns longer than the `axi_clk` tree at ss. Paths
   between them are timed and meet, but the trees are not balanced.
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
@@ -64,10 +86,6 @@ The open items stand in `signoff/pending`.
 - `s_axi_bready` and `s_axi_rready` reach the `bvalid` and `rvalid` flops
   through one gate, because a registered ready would let a master take one
   response twice. Every other input goes straight into a flop.
-- The bench holds both reset pins low from time 0, so from some random start
-  states three RTL assertions fire at the first clock edge, before the
-  asynchronous reset has acted. The runs still pass, and netlists carry no
-  assertions.
 - Seven mutant survivors change no port behaviour (run `mutants-1`), so no
   port-level test can catch them.
 
@@ -80,10 +98,12 @@ with its SRAM macros is read from `$PDK_ROOT`. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: model tests, unit benches, sign-off's lock, design, bench and mutant checks, the X check, the own checks on their bad inputs, and the flow through placement with the floorplan check and the early sign-off |
-| `make final` | The flow from RTL to GDS in `build/flow` |
+| `make test` | The test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the X check, the own checks on their bad inputs, and the flow through placement with the floorplan check and the early sign-off |
+| `make final` | The flow from RTL to GDS in `build/flow`, with the ECO stage ahead of metal fill |
+| `make eco` | The flow again from the ECO stage on the routed database |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff` |
-| `make signoff` | The flow from a clean build, `signoff run` with every check, and the project's own checks |
+| `make signoff` | The flow from a clean build, `signoff run` with every check, the project's own checks on the final database and their bad inputs, and the hand-off views |
+| `make picture` | Renders the final layout into `doc/layout.png` |
 | `make cases` | Regenerates the test cases in `tests/cases` from the reference model |
 
 `irc_combiner` is the only level, so flat timing across a hierarchy does not
