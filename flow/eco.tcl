@@ -118,13 +118,38 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_c
 # diodes go in ahead of the repair, so that it sees their load
 repair_antennas -iterations 5 -ratio_margin 30
 
-# nets that the repair adds or changes take global-route estimates; the rest keep the extracted wires
+# nets whose pins changed since the extraction (diodes, clock delay buffers) and nets that
+# the repair adds or changes take global-route estimates; the rest keep the extracted wires.
+# The old wires of a changed net end short of its new pins, so that a net with many new
+# diodes read as fast as before and missed the slew limit after routing.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+  }
+}
+set listing [open $::eco_dir/changed_nets.txt w]
+puts $listing [join [dict keys $changed_nets] "\n"]
+close $listing
+puts "eco: [dict size $changed_nets] nets changed before the repair take global-route estimates"
+set spef_filter [file join [file dirname $::env(PRE_DENSITY_FILL_TCL)] spef_drop_nets.py]
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
-  read_spef -corner $corner $::eco_dir/$corner.spef
+  puts [exec python3 $spef_filter $::eco_dir/$corner.spef $::eco_dir/${corner}_kept.spef \
+    $::eco_dir/changed_nets.txt]
+  read_spef -corner $corner $::eco_dir/${corner}_kept.spef
 }
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin 20 -cap_margin 20
+# diodes that later antenna rounds add load the nets again: a margin of 20 left 76 pins
+# over the limit at sign-off, so the repair aims at half the limit
+repair_design -slew_margin 50 -cap_margin 20
+report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
