@@ -151,7 +151,9 @@ global_route -start_incremental -allow_congestion
 repair_design -slew_margin 50 -cap_margin 20
 report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+# routing every net again moves clock and data wires: a hold margin of 0.05 ns on the
+# estimates left one scan path 8 ps short at ff after routing (run signoff-eco2)
+repair_timing -hold -hold_margin 0.10 -skip_pin_swap
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -170,9 +172,11 @@ puts "eco: $changed instances added, moved or changed"
 set route_args [list -save_guide_updates -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 detailed_route {*}$route_args
+# diodes on an SRAM input reach its side-area ratio only slowly (one net stayed 0.2% over
+# after three plain rounds in run eco2-d30), so later rounds aim 20% under the limit
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
   incr rounds
 }
