@@ -69,3 +69,13 @@ instances after placement, taps excluded.
      - 0 at the router; 961 markers in sign-off's checker and 960 in the decks, from dropped min-area patches
      - 550,036 final
      - 59,462 final
+   * - ``eco2-d30``
+     - ECO on ``route-d30``: changed nets on estimates, slew repaired to half the limit
+     - GDS
+     - +0.165 (sign-off, ``signoff-eco2``)
+     - 0.00
+     - -0.008 at ff (one scan link), +0.051 at tt
+     - 0
+     - 0 at the router, in sign-off's checker and in the decks; 1 antenna net 0.2% over
+     - 582,813 final
+     - 60,435 final
