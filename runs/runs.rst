@@ -79,3 +79,13 @@ instances after placement, taps excluded.
      - 0 at the router, in sign-off's checker and in the decks; 1 antenna net 0.2% over
      - 582,813 final
      - 60,435 final
+   * - ``eco3-d30``
+     - as ``eco2-d30``, hold margin 0.10 ns, margined antenna rounds
+     - GDS
+     - +0.156 (sign-off, ``signoff-eco3``)
+     - 0.00
+     - -0.017 at ff (one scan link), +0.037 at tt
+     - 0
+     - 0 at the router, in sign-off's checker, in the decks and in the antenna check
+     - 583,496 final
+     - 60,654 final
