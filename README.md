@@ -10,33 +10,32 @@ trellis. It is one flat hard block on sky130hd at 80 MHz.
 ![routed layout after the ECO, macros in two rows around the logic band](doc/layout.png)
 
 The figures below come from the runs named in the last column, whose
-records are in `runs/`. The layout and its sign-off (`signoff-eco2`) were
-made by the flow of commit 77db961 from the RTL frozen at commit 485d110.
-Commit d62eebd changed only the ECO stage's hold margin and antenna rounds,
-and its database has not yet been through sign-off. Timing is sign-off's, on
+records are in `runs/`. The layout and its sign-off (`signoff-eco3`) were
+made by the flow of commit d62eebd from the RTL frozen at commit 485d110;
+later commits change only records and documents. Timing is sign-off's, on
 extracted wires with 5% OCV and propagated clocks. The SRAM has a
 typical-only Liberty view, so paths through it, power and IR drop are
 estimates. The picture shows met1 to met4 of the routed block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.165 ns at ss, +3.30 ns at tt, +4.10 ns at ff (`func`); `shift` +20.1 ns | `signoff-eco2` |
-| Hold | every corner, 0.05 ns uncertainty | +0.250 ns at ss, +0.051 ns at tt, **-0.008 ns at ff** on one scan link, both modes | `signoff-eco2` |
-| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | `signoff-eco2` bench |
+| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.156 ns at ss, +3.32 ns at tt, +4.11 ns at ff (`func`); `shift` +20.2 ns | `signoff-eco3` |
+| Hold | every corner, 0.05 ns uncertainty | +0.231 ns at ss, +0.037 ns at tt, **-0.017 ns at ff** on one scan link, both modes | `signoff-eco3` |
+| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | `signoff-eco3` bench |
 | Buffer read latency | at most 4 cycles | 4 cycles, RTL assertion and bench | bench, all runs |
 | Soft-bit offset | fixed for every carrier and burst | 88 cycles + 14,976 c + 96 slot(j), no mismatch in 5,555 soft bits | bench, all runs |
-| Gate-level simulation | bench on synthesized and final netlists | 22 of 22 items, three random starts and all ones | `signoff-eco2` |
-| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-eco2` |
-| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized; 60,435 in the final layout with scan, tree, repair and antenna diodes | `route-d30`, `signoff-eco2` |
-| Outline | 1.5 to 1 at 46% starting utilization | die 2,518.96 x 1,735.36 um (4.371 mm2), core 2,498.72 x 1,702.72 um, 50.6% final utilization | `signoff-eco2` |
+| Gate-level simulation | bench on synthesized and final netlists | 22 of 22 items, three random starts and all ones | `signoff-eco3` |
+| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-eco3` |
+| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized; 60,654 in the final layout with scan, tree, repair and antenna diodes | `route-d30`, `signoff-eco3` |
+| Outline | 1.5 to 1 at 46% starting utilization | die 2,518.96 x 1,735.36 um (4.371 mm2), core 2,498.72 x 1,702.72 um, 50.6% final utilization | `signoff-eco3` |
 | Scan | eight chains, shift through each | all 8 chains shift 96 bits without error (983, 985, 979, 983, 982, 982, 982 and 112 flops) | `scan_shift` in `make signoff` at commit eca37c0 |
-| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps | port skew 0.357 ns, clock slew 104 ps; `clk` latency 4.00 ns, skew 0.81 ns at ss | `signoff-eco2` |
-| Electrical | Liberty and SDC limits | no slew or capacitance miss at any corner | `signoff-eco2` |
-| Routing and DRC | signals on met1 to met4, clean decks | 0 router markers, 0 deck errors (density not checked by sign-off), LVS clean; **1 net 0.2% over the antenna rule** | `signoff-eco2` |
-| Power | | 114.8 mW at tt on the workload, 52.4 mW of it in the SRAMs (estimate) | `signoff-eco2` |
-| Static IR drop | 3% per rail, SRAMs at 5 mW | 0.28% (estimate) | `signoff-eco2` |
-| Coverage | 90% lines and branches | 99.85% lines, 99.04% branches | `signoff-eco2` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20, 7 survivors that no port shows | `signoff-eco2`, `mutants-1` |
+| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps | port skew 0.352 ns, clock slew 101 ps; `clk` latency 4.01 ns, skew 0.82 ns at ss | `signoff-eco3` |
+| Electrical | Liberty and SDC limits | no slew or capacitance miss at any corner | `signoff-eco3` |
+| Routing and DRC | signals on met1 to met4, clean decks | 0 router markers, 0 deck errors (density not checked by sign-off), no antenna miss, LVS clean | `signoff-eco3` |
+| Power | | 114.8 mW at tt on the workload, 52.4 mW of it in the SRAMs (estimate) | `signoff-eco3` |
+| Static IR drop | 3% per rail, SRAMs at 5 mW | 0.28% (estimate) | `signoff-eco3` |
+| Coverage | 90% lines and branches | 99.85% lines, 99.04% branches | `signoff-eco3` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20, 7 survivors that no port shows | `signoff-eco3`, `mutants-1` |
 
 ## Status
 
@@ -47,21 +46,22 @@ a report, a review or a failing test.
 Closed: the full-size RTL, model and bench; the routed GDS with its ECO
 stage; sign-off's structure, equivalence, bench, gate-level simulation,
 crossings, coverage, mutants, setup in both modes at every corner, clocks,
-electrical limits, routing, DRC, LVS, power, IR drop, placement and grid
-checks; the project's own checks (scan shift through every chain, the
-four-state X check, the clock report and the clock-path slew check, each
-seen to fail on its bad input); `make signoff` and the hand-off views.
+electrical limits, routing, DRC, antenna, LVS, power, IR drop, placement and
+grid checks (27 groups pass in run `signoff-eco3`); the project's own checks
+(scan shift through every chain, the four-state X check, the clock report
+and the clock-path slew check, each seen to fail on its bad input);
+`make signoff` and the hand-off views.
 
-Open, so the block is not signed off (rows in `signoff/pending`):
+Open, so the block is not signed off (the row in `signoff/pending`):
 
-- One antenna net, `net19342` into an SRAM `addr0[3]`, 0.2% over its met3
-  side-area ratio after three diode rounds.
-- Hold -0.008 ns at ff on one scan link from a gated RLS bank branch to the
-  `clk_regs` branch, because routing every net again moved the clock wires
-  after the ECO had repaired hold to +0.05 ns on its estimates.
+- Hold -0.017 ns at ff on one scan link, from `ring[0][19]` of a gated RLS
+  bank branch to `carry_q[41]/SCD` on the `clk_regs` branch. The ECO stage
+  routes every net again, the clock nets too, and that makes the `clk_regs`
+  branch about 0.17 ns faster at ff than the extraction it repaired against,
+  more than its 0.10 ns hold margin (run `signoff-eco3`).
 
-The ECO stage of commit d62eebd repairs hold to 0.10 ns and aims antenna
-rounds 20% under the limit; its database still needs its sign-off run.
+The own checks (scan shift, clock report, clock slew) last ran in
+`make signoff` on the database of commit eca37c0, not on the one above.
 
 `irc_combiner` is the only level, so flat timing across a hierarchy does not
 apply.
@@ -75,7 +75,7 @@ apply.
   that it did not repair, so hold and antenna figures after it differ from
   its own estimates.
 - The ECO repairs slew to half the limit (6,128 resized cells and 1,161
-  buffers in run `eco2-d30`), which adds about 6% to the cell area.
+  buffers in runs `eco2-d30` and `eco3-d30`), which adds about 6% to the cell area.
 - The gated branches of the RLS banks arrive about 1.2 ns before the
   `clk_regs` branch at ss. Hold buffers cover the scan links between them,
   and five clock buffers bring the one port register on such a branch (the
