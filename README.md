@@ -28,7 +28,7 @@ estimates. The picture shows met1 to met4 of the routed block.
 | Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-eco3` |
 | Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 40,814 synthesized; 60,654 in the final layout with scan, tree, repair and antenna diodes | `route-d30`, `signoff-eco3` |
 | Outline | 1.5 to 1 at 46% starting utilization | die 2,518.96 x 1,735.36 um (4.371 mm2), core 2,498.72 x 1,702.72 um, 50.6% final utilization | `signoff-eco3` |
-| Scan | eight chains, shift through each | all 8 chains shift 96 bits without error (983, 985, 979, 983, 982, 982, 982 and 112 flops) | `scan_shift` in `make signoff` at commit eca37c0 |
+| Scan | eight chains, shift through each | all 8 chains shift 96 bits without error (983, 985, 979, 983, 982, 982, 982 and 112 flops) | `scan_shift` on the `eco3-d30` database |
 | Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps | port skew 0.352 ns, clock slew 101 ps; `clk` latency 4.01 ns, skew 0.82 ns at ss | `signoff-eco3` |
 | Electrical | Liberty and SDC limits | no slew or capacitance miss at any corner | `signoff-eco3` |
 | Routing and DRC | signals on met1 to met4, clean decks | 0 router markers, 0 deck errors (density not checked by sign-off), no antenna miss, LVS clean | `signoff-eco3` |
@@ -60,8 +60,11 @@ Open, so the block is not signed off (the row in `signoff/pending`):
   branch about 0.17 ns faster at ff than the extraction it repaired against,
   more than its 0.10 ns hold margin (run `signoff-eco3`).
 
-The own checks (scan shift, clock report, clock slew) last ran in
-`make signoff` on the database of commit eca37c0, not on the one above.
+The own checks ran on the `eco3-d30` database with sign-off's SPEF
+(`make scan-shift`, `clock-report` and `clock-slew`): all 8 chains shift
+cleanly, and the worst clock-path slew is 0.786 ns against 1.0 ns
+(`clkbuf_0_clk/A`, func, ss). The whole `make signoff` from a clean clone
+last ran at commit 2d48a7e, before the ECO changes of this layout.
 
 `irc_combiner` is the only level, so flat timing across a hierarchy does not
 apply.
