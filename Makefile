@@ -42,9 +42,9 @@ route: views
 final: views
 	$(ORFS) finish
 
-# the eco runs in the fill step, so this restarts the flow there
+# the eco and its hold stage run in the fill step, so this restarts the flow there
 eco: views
-	rm -f $(RESULTS)/6_* $(RESULTS)/5_4_eco.odb
+	rm -rf $(RESULTS)/6_* $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_hold.odb $(RESULTS)/eco_hold
 	$(ORFS) finish
 
 clean-flow:

@@ -191,3 +191,6 @@ global_connect
 
 # no extraction from here on: extract_parasitics drops the router's min-area patches
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# hold repaired again on an extraction of the routed result, with only its own nets routed
+source [file join [file dirname [file normalize [info script]]] eco_hold.tcl]
