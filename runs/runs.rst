@@ -92,10 +92,10 @@ instances after placement, taps excluded.
    * - ``eco4-d30``
      - as ``eco3-d30``, then the hold stage on an extraction of the routed result, only changed nets routed again
      - GDS
-     - +0.16 on the stage's own extraction
+     - +0.156 (sign-off, ``signoff-eco4``)
      - 0.00
-     - +0.06 at ff on the stage's own extraction (3 hold buffers)
+     - +0.059 at ff, +0.135 at tt (sign-off, ``signoff-eco4``)
      - 0
-     - 0 at the router after the hold stage, 0 antenna nets
-     - 583,496 + 3 delay cells
+     - 0 at the router, in sign-off's checker, in the decks and in the antenna check
+     - 583,526 final
      - 60,657 final
