@@ -59,7 +59,7 @@ those are estimates):
      - 22 of 22 items; LVS clean with the SRAMs as black boxes; 236 KLayout
        rules clean, density not checked (as sign-off notes)
    * - Coverage, mutants
-     - 99.85% lines, 99.05% branches; 27 of 30 and 16 of 20 caught
+     - 99.85% lines, 99.04% branches; 27 of 30 and 16 of 20 caught
 
 The project's own checks on the same database, with this run's SPEF:
 ``make scan-shift`` (all 8 chains shift 96 bits without error),
