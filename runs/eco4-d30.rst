@@ -47,6 +47,10 @@ of these trials made a layout that was signed off:
   ``tag_kind[10]/RESET_B`` far from the patch; with that reset net's wires
   destroyed it ran, but 3 met1 shorts on two rerouted launch nets stayed
   through every iteration and through a second route with the marked nets'
-  wires destroyed. The stage then destroys every signal wire and routes
-  again on the same guides; that trial was stopped unfinished once this run,
-  in the ECO's own session, had routed clean on the first route.
+  wires destroyed; the stage failed on its marker check. The stage then
+  destroys every signal wire and routes again on the same guides: in a
+  further trial (flow of commit 80b24fd) that full route also ended with 3
+  met1 shorts, an antenna round added 74 diodes and ended with 3 shorts
+  again, and the trial was stopped. Alone on a saved database the stage does
+  not route clean; in the ECO's own session (this run) it did so on the
+  first route.

@@ -85,8 +85,11 @@ apply.
   rule again (the stage now takes the rule off for the route), stopped with
   DRT-1231 on a reset pin far from the patch, and left 3 met1 shorts that
   rerouting the marked nets did not clear. For that case the stage destroys
-  every signal wire and routes again on the same guides, a path that has not
-  yet run to the end (run `eco4-d30`).
+  every signal wire and routes again on the same guides, and that too ended
+  with 3 met1 shorts (then an antenna round, 74 diodes, and 3 shorts again;
+  the trial was stopped). So the stage serves only where `make final` or
+  `make eco` runs it after the ECO; alone on a saved database it fails on
+  its marker check (run `eco4-d30`).
 - The ECO repairs slew to half the limit (6,128 resized cells and 1,161
   buffers in runs `eco2-d30` and `eco3-d30`), which adds about 6% to the cell area.
 - The gated branches of the RLS banks arrive about 1.2 ns before the
