@@ -58,7 +58,8 @@ hand-off view targets.
 The own checks ran on the `eco4-d30` database with sign-off's SPEF
 (`make scan-shift`, `clock-report` and `clock-slew`): all 8 chains shift
 cleanly, and the worst clock-path slew is 0.789 ns against 1.0 ns
-(`clkbuf_0_clk/A`, func, ss).
+(`clkbuf_0_clk/A`, func, ss). `make handoff` wrote GDS, LEF, Liberty for
+each corner, netlists, SPEF and SDC from the same database.
 
 Open: the whole `make signoff` from a clean clone last ran at commit
 2d48a7e, before the ECO changes of this layout. The layout of `eco4-d30` was
