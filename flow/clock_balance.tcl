@@ -63,7 +63,7 @@ proc delay_branch {name loads sinks target} {
     if {$count <= 0 || ($added == 0 && $target - $now < 0.05)} break
     for {set i 0} {$i < $count} {incr i} {
       set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $loads -location $location \
-        -buffer_name clock_delay -net_name clock_delay]
+        -buffer_name clock_delay_buf -net_name clock_delay_net]
       if {$added == 0} {
         set first [sta::sta_to_db_inst $buffer]
       }
@@ -78,7 +78,9 @@ proc delay_branch {name loads sinks target} {
 
 # root buffers at the clock pins
 # the tree builder puts its root at the centroid and builds nothing behind a buffer, so the
-# buffer that drives the long wire from the pin is added once the tree is built
+# buffer that drives the long wire from the pin is added once the tree is built.
+# insert_buffer numbers buffers and nets from one counter, so the two get prefixes of their
+# own: a cell and a net of one name stop the netlist reader of sign-off (run clean-46).
 foreach port {clk axi_clk} {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -90,9 +92,15 @@ foreach port {clk axi_clk} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
   set buffer [insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-    -buffer_name ${port}_root -net_name ${port}_root]
-  set_dont_touch $buffer
+    -buffer_name ${port}_root_buf -net_name ${port}_root_net]
   set root($port) [sta::sta_to_db_inst $buffer]
+  set root_cell($port) $buffer
+}
+# supplies first: global_connect skips a dont_touch cell (ODB-0383), which left the roots'
+# supply pins on no net in run clean-46
+global_connect
+foreach port {clk axi_clk} {
+  set_dont_touch $root_cell($port)
 }
 detailed_placement
 foreach port {clk axi_clk} {

@@ -48,8 +48,15 @@ proc eco_report {title} {
   puts "eco: $title"
   report_worst_slack -max
   report_worst_slack -min
+  report_checks -path_delay max -slack_max 0.0 -group_path_count 10 -endpoint_path_count 1 -format end
   report_checks -path_delay min -slack_max 0.05 -group_path_count 20 -endpoint_path_count 1 -format end
   report_check_types -max_slew -max_capacitance -violators
+}
+
+# what is left to repair on the current parasitics
+proc eco_misses {} {
+  return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 set_dont_use $::env(ECO_DONT_USE_CELLS)
@@ -59,144 +66,177 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 
-# the routed wires read from the extraction, new nets from global routing: with placement
-# estimates under the extracted wires, repair_timing stops with EST-0104
-eco_extract $::eco_dir/input.odb
-global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
-eco_read_parasitics
-eco_report "before repair, on the extraction of the routed database"
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [eco_instance_state $inst]
-}
+# One round repairs on the extraction of the routed database and routes what it changed;
+# the next round starts from the extraction of that patch, because rerouted nets and the
+# antenna diodes of the patch come out slower than the repair's estimates (run clean-46:
+# setup -1.37 to -0.29 ns in one round, four port nets and one sram pin still over).
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set dir $::eco_dir/round$round
+  file mkdir $dir
 
-# repair with every placed cell locked; resized cells are freed again for legalisation
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # the routed wires read from the extraction, new nets from global routing: with placement
+  # estimates under the extracted wires, repair_timing stops with EST-0104
+  eco_extract $dir/input.odb
+  global_route -start_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  eco_read_parasitics
+  eco_report "round $round, before repair, on the extraction of the routed database"
+  set misses [eco_misses]
+  puts "eco: round $round misses before repair (setup, hold, slew, capacitance endpoints): $misses"
+  if {$misses eq {0 0 0 0}} {
+    global_route -end_incremental -allow_congestion
+    puts "eco: round $round has nothing to repair"
+    return 0
   }
-}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-# 50 ps covers the spread between this extraction and sign-off's and the few wires that
-# routing the changed nets moves
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 
-# sram inputs: the pin's net is kept from repair, and a slow edge into the driver beside
-# the macro passes through it, so that driver gets a buffer of its own ahead of it;
-# 0.12 ns is the limit that flow/views.sh writes into the run-time liberty
-set sram_limit 0.12
-set sram_fixes 0
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == input"] {
-  if {[string match clk* [get_property $pin lib_pin_name]] || [get_property $pin slew_max] <= $sram_limit} continue
-  set driver ""
-  foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [eco_instance_state $inst]
+  }
+
+  # repair with every placed cell locked; resized cells are freed again for legalisation
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$driver eq "" || ![string match sram_drive_* [$driver getName]]} {
-    error "eco: [get_full_name $pin] has no driver of its own"
-  }
-  puts [format "eco: %s at %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] eco_sram_input_$sram_fixes]
-  set net [odb::dbNet_create $block eco_sram_input_net_$sram_fixes]
-  set input [$driver findITerm A]
-  set source [$input getNet]
-  $input disconnect
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $net
-  $input connect $net
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  incr sram_fixes
-}
-puts "eco: $sram_fixes sram inputs over $sram_limit ns get a buffer ahead of their driver"
-foreach inst $locked {
-  set name [$inst getName]
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+  # 50 ps covers the spread between this extraction and sign-off's and the few wires that
+  # routing the changed nets moves
+  repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 
-# antenna diodes of the route step may stand beside a tie cell, inside its padding; the
-# legality check is for overlaps and sites, and the deck judges the tie's neighbours
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-
-# nets to route again: every net of a new, moved or resized cell, and on other changed
-# cells only the nets of pins that the repair connected elsewhere
-set changed_nets [dict create]
-set changed 0
-proc eco_mark_net {name} {
-  upvar changed_nets changed_nets
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL"} {
-    dict set changed_nets $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [eco_instance_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  incr changed
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} {
-    set old_pins [lindex [dict get $before $name] 4]
-    dict for {pin net_name} [lindex $state 4] {
-      if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net_name} {
-        eco_mark_net $net_name
-        if {[dict exists $old_pins $pin]} {
-          eco_mark_net [dict get $old_pins $pin]
-        }
+  # sram inputs: the pin's net is kept from repair. A slow edge into the driver beside the
+  # macro passes through it, so such a driver gets a buffer of its own ahead of it; and a
+  # pin over its limit behind a sharp edge has a long wire (clean-46: din0[10] of region 2,
+  # half 1, 0.042 pF of wire for a driver 30 um away), which is routed again.
+  # 0.12 ns is the limit that flow/views.sh writes into the run-time liberty.
+  set sram_limit 0.12
+  set sram_fixes 0
+  set sram_reroutes {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == input"] {
+    if {[string match clk* [get_property $pin lib_pin_name]] || [get_property $pin slew_max] <= $sram_limit} continue
+    set driver ""
+    foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
       }
     }
-  } else {
-    dict for {pin net_name} [lindex $state 4] {
-      eco_mark_net $net_name
+    if {$driver eq "" || ![string match sram_drive_* [$driver getName]]} {
+      error "eco: [get_full_name $pin] has no driver of its own"
+    }
+    set input_slew [get_property [get_pins [$driver getName]/A] slew_max]
+    puts [format "eco: %s at %.3f ns, its driver's input at %.3f ns" [get_full_name $pin] [get_property $pin slew_max] $input_slew]
+    lappend sram_reroutes [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {$input_slew <= $sram_limit} continue
+    set name eco_sram_input_${round}_$sram_fixes
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
+    set net [odb::dbNet_create $block eco_sram_input_net_${round}_$sram_fixes]
+    set input [$driver findITerm A]
+    set source [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr sram_fixes
+  }
+  puts "eco: round $round, [llength $sram_reroutes] sram input nets routed again"
+  puts "eco: round $round, $sram_fixes sram inputs over $sram_limit ns get a buffer ahead of their driver"
+  foreach inst $locked {
+    set name [$inst getName]
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
     }
   }
-}
-set removed 0
-dict for {name state} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: $changed instances added or changed, $removed removed, [dict size $changed_nets] nets routed again"
-set listing [open $::eco_dir/changed_nets.txt w]
-puts $listing [join [dict keys $changed_nets] "\n"]
-close $listing
 
-# a resized register moves the pin of its clock leaf, which is routed again
-set clock_nets 0
-dict for {name net} $changed_nets {
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clock_nets
+  # antenna diodes of the route step may stand beside a tie cell, inside its padding; the
+  # legality check is for overlaps and sites, and the deck judges the tie's neighbours
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+
+  # nets to route again: every net of a new, moved or resized cell, and on other changed
+  # cells only the nets of pins that the repair connected elsewhere
+  set changed_nets [dict create]
+  foreach net_name $sram_reroutes {
+    dict set changed_nets $net_name [$block findNet $net_name]
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [eco_instance_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
+    set names {}
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} {
+      set old_pins [lindex [dict get $before $name] 4]
+      dict for {pin net_name} [lindex $state 4] {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net_name} {
+          lappend names $net_name
+          if {[dict exists $old_pins $pin]} {
+            lappend names [dict get $old_pins $pin]
+          }
+        }
+      }
+    } else {
+      dict for {pin net_name} [lindex $state 4] {
+        lappend names $net_name
+      }
+    }
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set changed_nets $net_name $net
+      }
+    }
   }
+  set removed 0
+  dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  puts "eco: round $round, $changed instances added or changed, $removed removed, [dict size $changed_nets] nets routed again"
+  set listing [open $dir/changed_nets.txt w]
+  puts $listing [join [dict keys $changed_nets] "\n"]
+  close $listing
+
+  # a resized register moves the pin of its clock leaf, which is routed again
+  set clock_nets 0
+  dict for {name net} $changed_nets {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, $clock_nets of them clock leaf nets"
+  global_route -end_incremental -allow_congestion
+  eco_route
+  check_placement
+  global_connect
+  return [dict size $changed_nets]
 }
-puts "eco: $clock_nets of them clock leaf nets"
-global_route -end_incremental -allow_congestion
 
 # The router rips up saved wires that it reads as violations and then finds no access
 # point on the pins beside them (DRT-1231, on nets far from the patch): the wires of each
 # net so named are destroyed and the route runs again.
-set route_args [list -save_guide_updates -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-proc eco_detailed_route {route_args} {
+proc eco_detailed_route {} {
   set block [ord::get_db_block]
+  set route_args [list -save_guide_updates -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   for {set attempt 1} {$attempt <= 12} {incr attempt} {
     file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     utl::teeStringBegin
@@ -226,42 +266,49 @@ proc eco_detailed_route {route_args} {
 # The router reads the saved wires of nets with the tree's non-default rule as spacing
 # violations and routes those clock nets again: the rule is taken off for the route and
 # put back after it, so that the clock wires stay as extracted.
-set ndr_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ndr_nets $net $rule
-    $net setNonDefaultRule NULL
+proc eco_route {} {
+  set block [ord::get_db_block]
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_nets $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: non-default rule off on [expr {[llength $ndr_nets] / 2}] nets for the route"
+  eco_detailed_route
+
+  # diodes on an SRAM input reach its side-area ratio only slowly, so later rounds aim 20% under
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas -ratio_margin 20
+    eco_detailed_route
+    incr rounds
+  }
+  foreach {net rule} $ndr_nets {
+    $net setNonDefaultRule $rule
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if {![design_is_routed]} {
+    error "eco left unrouted nets"
+  }
+  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  if {$markers > 0} {
+    error "eco: detailed routing left $markers violations"
   }
 }
-puts "eco: non-default rule off on [expr {[llength $ndr_nets] / 2}] nets for the route"
-eco_detailed_route $route_args
 
-# diodes on an SRAM input reach its side-area ratio only slowly, so later rounds aim 20% under
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 20
-  eco_detailed_route $route_args
-  incr rounds
+# ECO_ROUNDS rounds at most; a round that finds nothing to repair ends the loop
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  if {[eco_round $round] == 0} break
 }
-foreach {net rule} $ndr_nets {
-  $net setNonDefaultRule $rule
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "eco left unrouted nets"
-}
-set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-if {$markers > 0} {
-  error "eco: detailed routing left $markers violations"
-}
-
-check_placement
-global_connect
 
 # the patched, routed database on its own extraction
 eco_extract $::eco_dir/patched.odb
 eco_read_parasitics
 eco_report "after routing, on the extraction of the patched database"
+puts "eco: misses after the last round (setup, hold, slew, capacitance endpoints): [eco_misses]"

@@ -2,6 +2,37 @@
 # reset synchronizers; free it for this repair only, since later stages read the sdc again
 unset_case_analysis [get_ports test_mode]
 
+# port buffers beside their ports: the placer puts a buffer anywhere along its two-pin net,
+# and in run clean-46 the sb_* output buffers stood up to 2.1 mm from their pins, whose wires
+# then read up to 1.63 ns of slew after routing, past what repair sees on its estimates.
+# At the port, the boundary wire is short and repair buffers the wire inside instead.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($px - $width / 2, [$core xMin] + $inset), [$core xMax] - $inset - $width)}]
+  set y [expr {min(max($py - $height / 2, [$core yMin] + $inset), [$core yMax] - $inset - $height)}]
+  $inst setLocation $x $y
+  incr moved
+}
+if {$moved == 0} {
+  utl::error FLW 912 "no port buffer found to place at its port"
+}
+puts "port buffers placed at their ports: $moved"
+
 # sram inputs: the macro's timing tables end at 0.04 ns of input slew, so every address,
 # control and data pin gets its own strong buffer just outside the halo
 set block [ord::get_db_block]

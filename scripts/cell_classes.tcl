@@ -44,7 +44,7 @@ set rules {
   repair  output   name    {^output[0-9]+$}
   repair  rebuffer name    {^rebuffer[0-9]+$}
   repair  sram     name    {^sram_drive_[0-9]+$}
-  repair  eco_sram name    {^eco_sram_input_[0-9]+$}
+  repair  eco_sram name    {^eco_sram_input_[0-9]+_[0-9]+$}
   repair  scan     name    {^scan_out_buffer_}
   hold    hold     name    {^hold[0-9]+$}
   hold    delay    master  {__dly(gate|metal)}
