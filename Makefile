@@ -39,13 +39,18 @@ cts: views
 route: views
 	$(ORFS) route
 
+# detailed routing, the ECO stage on the router's saved database, then fill and the final steps
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	ECO_TCL=$(CURDIR)/flow/eco.tcl
 final: views
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	sh flow/eco_stage.sh $(RESULTS) new $(ECO_RUN)
 	$(ORFS) finish
 
-# the eco runs in the detailed-route session, so this restarts the flow there from the
-# global-route database
+# the ECO again from the saved routed database (eco/routed.odb), then fill and the final steps
 eco: views
-	rm -rf $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(RESULTS)/eco
+	rm -rf $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	sh flow/eco_stage.sh $(RESULTS) saved $(ECO_RUN)
 	$(ORFS) finish
 
 clean-flow:

@@ -78,8 +78,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/groute_repair.tcl
 export USE_FILL = 1
 export SKIP_REPORT_METRICS = 1
 
-# eco on the routed database, in the detailed-route session
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/eco.tcl
+# the ECO runs as a stage of its own on the router's saved database (flow/eco_stage.sh)
 export ECO_DONT_USE_CELLS = $(DONT_USE_CELLS)
 
 # repair

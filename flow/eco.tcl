@@ -1,9 +1,10 @@
-# routed-database eco: slew, capacitance, setup and hold repaired on an extraction of the
+# routed-database ECO: slew, capacitance, setup and hold repaired on an extraction of the
 # routed database, every other cell locked, and only the nets that the repair changes
-# routed again, so that clock wires and latencies stay as extracted. It runs in the
-# detailed-route session: a fresh session's router reads its saved wires back with
-# violations on nets nobody touched and then loses pin access (DRT-1231), while the
-# router of the session that routed keeps its own copy and routes the patch cleanly.
+# routed again, so that clock wires and latencies stay as extracted. flow/eco_stage.tcl
+# sources it in a session of its own on the router's saved database. The router there
+# reads its saved wires back with a few thousand violations in its first pass, which its
+# later passes clear (run ecotest-46: 0 left after eight passes); a pin that it can no
+# longer reach (DRT-1231) has its net's wires destroyed and the route runs again.
 set block [ord::get_db_block]
 set ::eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $::eco_dir
