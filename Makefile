@@ -40,8 +40,10 @@ route: views
 	$(ORFS) route
 
 # detailed routing, the ECO stage on the router's saved database, then fill and the final steps
+# the ECO stage has the machine to itself and its own pinned thread count
+ECO_CORES := 14
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	ECO_TCL=$(CURDIR)/flow/eco.tcl
+	ECO_TCL=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ECO_CORES)
 final: views
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	sh flow/eco_stage.sh $(RESULTS) new $(ECO_RUN)
