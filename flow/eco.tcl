@@ -1,10 +1,16 @@
-# routed-database ECO: slew, capacitance, setup and hold repaired on an extraction of the
-# routed database, every other cell locked, and only the nets that the repair changes
-# routed again, so that clock wires and latencies stay as extracted. flow/eco_stage.tcl
-# sources it in a session of its own on the router's saved database. The router there
-# reads its saved wires back with a few thousand violations in its first pass, which its
-# later passes clear (run ecotest-46: 0 left after eight passes); a pin that it can no
-# longer reach (DRT-1231) has its net's wires destroyed and the route runs again.
+# routed-database ECO, one round a session: slew, capacitance, setup and hold repaired on an
+# extraction of the routed database, every other cell locked, and only the nets that the
+# repair changes routed again, so that clock wires and latencies stay as extracted.
+# flow/eco_stage.sh runs the rounds, each through flow/eco_stage.tcl in a session of its own
+# on the database of the round before (the router's saved database for the first). A second
+# round in the same session stopped in repair_design with RSZ-0074, since the antenna
+# passes had left the global routes of some nets short of their pins (run eco-saved-46).
+# The router of a fresh session reads its saved wires back with a few thousand violations
+# in its first pass, which its later passes clear (eco-saved-46: 0 left after eight
+# passes); a pin that it can no longer reach (DRT-1231) has its net's wires destroyed and
+# the route runs again.
+# env: ECO_ROUND (round number), ECO_PARASITICS (optional: folder with the previous round's
+# extraction of this database), ECO_DONT_USE_CELLS
 set block [ord::get_db_block]
 set ::eco_dir $::env(RESULTS_DIR)/eco
 file mkdir $::eco_dir
@@ -13,24 +19,23 @@ set ::eco_openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EX
 
 # extraction in a session of its own: extract_parasitics drops the router's min-area
 # patches from the database that it runs in
-proc eco_extract {odb} {
+proc eco_extract {odb dir} {
   write_db $odb
-  foreach corner {slow fast} {
-    file delete -force $::eco_dir/$corner.spef
-  }
+  file delete -force $dir
+  file mkdir $dir
   set ::env(ECO_EXTRACT_ODB) $odb
-  set ::env(ECO_EXTRACT_DIR) $::eco_dir
+  set ::env(ECO_EXTRACT_DIR) $dir
   exec $::eco_openroad -no_init -exit -threads $::env(NUM_CORES) \
-    $::eco_scripts/eco_extract.tcl >$::eco_dir/extract.log 2>@1
+    $::eco_scripts/eco_extract.tcl >$dir/extract.log 2>@1
   foreach corner {slow fast} {
-    if {![file exists $::eco_dir/$corner.spef]} {
-      error "eco: extraction wrote no $corner.spef"
+    if {![file exists $dir/$corner.spef]} {
+      error "eco: extraction wrote no $corner.spef in $dir"
     }
   }
 }
-proc eco_read_parasitics {} {
+proc eco_read_parasitics {dir} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::eco_dir/$corner.spef
+    read_spef -corner $corner $dir/$corner.spef
   }
 }
 
@@ -78,11 +83,17 @@ proc eco_round {round} {
   file mkdir $dir
 
   # the routed wires read from the extraction, new nets from global routing: with placement
-  # estimates under the extracted wires, repair_timing stops with EST-0104
-  eco_extract $dir/input.odb
+  # estimates under the extracted wires, repair_timing stops with EST-0104; the previous
+  # round's extraction after its route is this database's, and is read again
+  if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+    set parasitics $::env(ECO_PARASITICS)
+  } else {
+    set parasitics $dir/before
+    eco_extract $dir/input.odb $parasitics
+  }
   global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
-  eco_read_parasitics
+  eco_read_parasitics $parasitics
   eco_report "round $round, before repair, on the extraction of the routed database"
   set misses [eco_misses]
   puts "eco: round $round misses before repair (setup, hold, slew, capacitance endpoints): $misses"
@@ -302,14 +313,15 @@ proc eco_route {} {
   }
 }
 
-# ECO_ROUNDS rounds at most; a round that finds nothing to repair ends the loop
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-for {set round 1} {$round <= $max_rounds} {incr round} {
-  if {[eco_round $round] == 0} break
-}
-
-# the patched, routed database on its own extraction
-eco_extract $::eco_dir/patched.odb
-eco_read_parasitics
-eco_report "after routing, on the extraction of the patched database"
-puts "eco: misses after the last round (setup, hold, slew, capacitance endpoints): [eco_misses]"
+# one round; its patched database, its extraction and what is left for the next round
+set round $::env(ECO_ROUND)
+set dir $::eco_dir/round$round
+eco_round $round
+eco_extract $dir/patched.odb $dir/after
+eco_read_parasitics $dir/after
+eco_report "round $round, after routing, on the extraction of the patched database"
+set misses [eco_misses]
+puts "eco: round $round misses after routing (setup, hold, slew, capacitance endpoints): $misses"
+set file [open $dir/misses w]
+puts $file $misses
+close $file
