@@ -3,8 +3,7 @@
 # repair changes routed again, so that clock wires and latencies stay as extracted.
 # flow/eco_stage.sh runs the rounds, each through flow/eco_stage.tcl in a session of its own
 # on the database of the round before (the router's saved database for the first). A second
-# round in the same session stopped in repair_design with RSZ-0074, since the antenna
-# passes had left the global routes of some nets short of their pins (run eco-saved-46).
+# round, in the same session or not, stopped in repair_design with RSZ-0074 (see below).
 # The router of a fresh session reads its saved wires back with a few thousand violations
 # in its first pass, which its later passes clear (eco-saved-46: 0 left after eight
 # passes); a pin that it can no longer reach (DRT-1231) has its net's wires destroyed and
@@ -91,8 +90,15 @@ proc eco_round {round} {
     set parasitics $dir/before
     eco_extract $dir/input.odb $parasitics
   }
+  # after an ECO route, some nets that the router touched no longer give the global router
+  # a tree to their pins (RSZ-0074 in repair_design; run eco-saved-46), so later rounds
+  # estimate new nets from placement, which served there (setup -0.31 to +0.02 ns)
   global_route -start_incremental -allow_congestion
-  estimate_parasitics -global_routing
+  if {$round == 1} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   eco_read_parasitics $parasitics
   eco_report "round $round, before repair, on the extraction of the routed database"
   set misses [eco_misses]
