@@ -87,16 +87,11 @@ apply.
   of `clean-46`). So the ECO still repairs the diodes' load: in `trial-46`,
   132 slew and 3 capacitance misses, 77 resized cells, 56 buffers and 418
   nets routed again.
-- The ECO runs in the detailed-route session, whose router keeps its own
-  copy of the routing. A fresh session's router reads its saved wires back
-  with violations on nets that nobody touched and loses pin access
-  (DRT-1231), so `make eco` restarts from the global-route database and
-  routes again, and an ECO on a saved routed database is not possible with
-  this OpenROAD.
-- The ECO routes its changed nets and new diodes onto wires longer than the
-  extraction it repaired on: in `clean-46` setup went from +0.001 ns on the
-  repair's estimates to -0.29 ns on the extraction after routing, and four
-  `sb_*` output ports stayed over the slew limit through the repair.
+- The ECO stage runs in a session of its own on the router's saved
+  database, and that router reads the saved wires back with thousands of
+  violations in its first pass (5,819 in run `eco-saved-46`), which its
+  later passes clear; each round and each antenna pass costs a good part of
+  a detailed route.
 - The ECO's antenna rounds after its own route reroute far more than the
   changed nets (4,203 violations at the start of the pass after 135 new
   diodes in `trial-46`).
@@ -131,8 +126,8 @@ with its SRAM macros is read from `$PDK_ROOT`. Results go to `build/`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the X check, the own checks on their bad inputs, and the flow through global placement with the floorplan check and the early sign-off |
-| `make final` | The flow from RTL to GDS in `build/flow`, with the ECO in the detailed-route session |
-| `make eco` | The flow again from the global-route database, with the ECO |
+| `make final` | The flow from RTL to GDS in `build/flow`, with the ECO as a stage of its own on the router's saved database (`eco/routed.odb`) |
+| `make eco` | The ECO stage again from the saved routed database, then fill and the final steps |
 | `make signoff` | The flow, `signoff run` with every check on 14 cores with its figures recorded, the project's own checks on the final database and their bad inputs, and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF, and SDC for each mode and corner in `build/handoff` |
 | `make handoff-readback` | Reads each view back once and writes a record in `runs/` |
