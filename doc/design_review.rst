@@ -148,9 +148,10 @@ Layout review
 The outline, the clock structure and the SRAM input drive were changed after
 the first full pass, from the figures of runs ``signoff-eco4`` and
 ``eco4-d30``. The changed plan sections (Floorplan and Clock tree) were then
-reviewed again, against the requirements alone. Runs ``clean-46`` and
-``signoff-clean-46``, which cover several rows, had not ended when the rows
-were written, so those rows are not closed yet.
+reviewed again, against the requirements alone. The rows are covered by
+runs ``clean-46b`` and ``signoff-clean-46b``, the clean run of the closing
+flow; run ``signoff-clean-46`` on the layout before it found the faults that
+its record lists.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ were written, so those rows are not closed yet.
      - The floorplan check (starting utilization within 0.25 points of 46%,
        core and die within 0.5% of 1.5 to 1, height on the row grid) in CI,
        and sign-off's die width, height and area goals on run
-       ``signoff-clean-46``.
+       ``signoff-clean-46b``.
    * - The tree root's input read 0.789 ns of slew at ss from the wire
        between the south pin and the root. ``clk`` register skew was 0.81 ns
        at ss, with the gated RLS branches about 1.2 ns ahead of the
@@ -185,8 +186,8 @@ were written, so those rows are not closed yet.
        branch, early leaf, SRAM clock pin and the ``axi_clk`` tree to the
        mean of the registers that each exchanges data with. The skew target
        of 0.27 ns at ss is derived from the scan link's hold budget.
-     - ``make clock-report`` and ``make clock-slew`` on run ``clean-46``, and
-       sign-off's clock and hold checks on ``signoff-clean-46``.
+     - ``make clock-report`` and ``make clock-slew`` on run ``clean-46b``, and
+       sign-off's clock and hold checks on ``signoff-clean-46b``.
    * - SRAM address, control and data pins were driven over nets of up to
        573 um and read up to 0.859 ns of slew at ss (``scripts/sram_slew.sh``
        on ``eco4-d30``), far past the 0.04 ns at which the macro's tables
@@ -198,7 +199,7 @@ were written, so those rows are not closed yet.
        (0.045 ns at ss, 0.031 ns at tt), and the pins are held to 0.12 ns in
        the flow's Liberty copy and by ``scripts/sram_slew.sh``. SRAM setup
        and hold figures are marked as extrapolated estimates.
-     - ``scripts/sram_slew.sh`` on run ``clean-46`` (and its failure on
+     - ``scripts/sram_slew.sh`` on run ``clean-46b`` (and its failure on
        ``eco4-d30``), run ``driver-slew``.
 
 The review of the changed sections against the requirements found these
@@ -222,7 +223,7 @@ cases.
        hold figure is an extrapolated estimate. A tighter limit at tt alone
        cannot be written into the single Liberty copy that the flow reads at
        every corner.
-     - Run ``driver-slew``; ``scripts/sram_slew.sh`` on ``clean-46``.
+     - Run ``driver-slew``; ``scripts/sram_slew.sh`` on ``clean-46b``.
    * - The section counted 440 driven pins, 55 a macro, although port 0 has
        only 46 inputs and port 1 was not balanced or placed for.
      - Moderate
@@ -235,21 +236,21 @@ cases.
      - Moderate
      - None in the scripts. The skew that results is measured at every
        corner by ``make clock-report`` and held by sign-off's clock check.
-     - ``make clock-report`` on ``clean-46``.
+     - ``make clock-report`` on ``clean-46b``.
    * - The derivation leaves out the derate on the unshared clock path, and
        assumes that skew scales by 2.5 from ff to ss.
      - Moderate
      - The target is a placement aim, not a limit. Hold is repaired with a
        margin on global-route parasitics and again on the extraction of the
        routed layout, and sign-off times every corner.
-     - Sign-off hold at ff on ``signoff-clean-46``.
+     - Sign-off hold at ff on ``signoff-clean-46b``.
    * - ``clk`` and ``axi_clk`` share no clock path, so the derate on both
        trees (about 0.14 ns at ff) eats the crossing's hold budget whatever
        the match.
      - Moderate
      - Crossings keep hold cells. The SDC carries 0.30 ns of hold
        uncertainty between the clocks, and the flow repairs it.
-     - Sign-off hold in ``func`` on ``signoff-clean-46``.
+     - Sign-off hold in ``func`` on ``signoff-clean-46b``.
    * - Clock latency could eat the east output budget of 5.3 ns.
      - Moderate
      - None needed: the SDC sets every port delay relative to the mean clock

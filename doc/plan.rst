@@ -683,6 +683,19 @@ covers. Taps, fill and the macros are not counted.
 
 .. include:: cells.rst
 
+The two large classes of run ``clean-46b``, set against the insertions
+that its logs report: 4,617 repair buffers, where the repair after global
+placement inserted 3,644 (4,638 slew and 237 capacitance misses, on nets
+that cross the 2.5 mm core between the macro rows and the logic band), the
+repairs at global route 420, the ECO 62, and the flow's own scripts placed
+336 SRAM input drivers and 142 port buffers; and 4,224 antenna diodes, where
+global routing inserted 4,008 (ten passes, 2,328 of them in the pass with a
+30% margin), detailed routing 10 and the ECO's antenna passes 94. The counts
+by origin add up to within 1% (buffers) and 3% (diodes) of the classes;
+the difference was not traced. Each inserted cell answers a slew,
+capacitance, timing or antenna miss that the run reported, so neither class
+pads the design.
+
 Clocks and modes
 ----------------
 
