@@ -151,7 +151,7 @@ instances after placement, taps excluded.
      - 
    * - ``clean-46``
      - ``make signoff`` from a clean clone, 46%, 1.5 to 1 outline, designed tree, ECO in the route session
-     - GDS (sign-off not run)
+     - GDS, then sign-off (``signoff-clean-46``)
      - -1.37 before the ECO, -0.29 after its route (ECO's extraction)
      - 
      - +0.01 before, +0.06 after (ECO's extraction)
@@ -159,3 +159,43 @@ instances after placement, taps excluded.
      - 0 router violations, 0 antenna nets; decks not run
      - 561,688 final
      - 42,993 synthesized, 53,317 final
+   * - ``signoff-clean-46``
+     - every sign-off group on ``clean-46``'s layout
+     - Sign-off: fail
+     - -0.285 at ss
+     - -0.548 (4 endpoints)
+     - +0.055 at ff
+     - 
+     - DRC and LVS clean; netlist name clash, root supplies, 4 port slews
+     - 561,688
+     - 
+   * - ``eco-saved-46``
+     - the ECO on ``clean-46``'s saved routed database in fresh sessions
+     - ECO rounds 1 and 2
+     - -1.37 to -0.31 in round 1 (own extraction); round 2 stopped with RSZ-0074, then ran with placement estimates (+0.02 on its estimates)
+     - 
+     - +0.06
+     - 
+     - fresh-session route 5,819 violations in its first pass, 0 after the eighth
+     - 
+     - 
+   * - ``clean-46b``
+     - ``make signoff`` from a clean clone, port buffers at their ports, ECO stage of two rounds in fresh sessions and a sweep
+     - GDS and sign-off
+     - -0.35 at global route after diodes, -0.80 before the ECO, +0.02 after it (own extraction)
+     - 
+     - +0.10 at global route, +0.07 after the ECO (own extraction)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 562,696 final
+     - 42,993 synthesized, 53,530 final
+   * - ``signoff-clean-46b``
+     - every sign-off group on ``clean-46b``'s layout, twice (the first with the stale die-area row in ``signoff/pending``)
+     - Sign-off: fail on the stale row, then SIGNOFF PASS
+     - +0.016 at ss
+     - 0
+     - +0.067 at ff
+     - 
+     - DRC 3 of 3, LVS 10 of 10
+     - 562,696
+     - 
