@@ -199,3 +199,23 @@ instances after placement, taps excluded.
      - DRC 3 of 3, LVS 10 of 10
      - 562,696
      - 
+   * - ``eco-repeat-46b``
+     - ``make eco`` on a copy of ``clean-46b``'s results
+     - ECO stage
+     - -0.80 to +0.02 (own extraction), as ``clean-46b``
+     - 
+     - +0.07
+     - 
+     - byte-identical ECO databases
+     - 
+     - 
+   * - ``handoff-readback-clean-46b``
+     - the hand-off views of ``clean-46b`` read back in fresh sessions
+     - Views
+     - boundary slacks up to 0.314 above sign-off's (fails the 10 ps tolerance)
+     - 
+     - up to 0.254 above sign-off's
+     - 
+     - LEF, GDS, both netlists, six SDC read back
+     - 
+     - 

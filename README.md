@@ -9,60 +9,74 @@ trellis. It is one flat hard block on sky130hd at 80 MHz.
 
 ![routed layout, macros in two rows around the logic band](doc/layout.png)
 
-The block is not signed off on its specified outline. The last layout that
-passed `signoff run` (`eco4-d30`, run `signoff-eco4`) has a die of 2,518.96
-by 1,735.36 um, 45.0% starting utilization and 1.452 to 1, which misses the
-specification's 46% at 1.5 to 1 and the limit of 4,230,000 to 4,290,000 um2
-on die area. The flow now builds the specified outline. Its run from a clean
-clone (`clean-46`) reached the routed, patched layout and GDS, and its ECO's
-own extraction after routing still reads setup -0.29 ns at ss and slew
-misses at four `sb_*` ports and one SRAM pin, so the block is not signed off.
-`signoff run` was not run on that layout in this session. The picture is
-that of `clean-46`.
-
-Figures name the run that made them, whose record is in `runs/`. Timing is
-sign-off's where a sign-off run is named, on extracted wires with 5% OCV and
-propagated clocks. The SRAM has a typical-only Liberty view, so paths
-through it, power and IR drop are estimates, and its setup and hold figures
-are extrapolated past its tables (see Exceptions). The flow files of
-`clean-46` are those of commit 7b54e22, which later commits change only in
-records, documents and one rule of the cell count.
+**Release 1.0** is the commit that first carries this line; its flow files are those of run
+`clean-46b`: `make signoff` from a clean clone (commit 9bdc327, later flow
+commits pulled in before the stages that read them, up to b6ea04b; record in
+`runs/clean-46b.rst`) reached the GDS on the specified 46%, 1.5 to 1
+outline, and its sign-off failed only on the stale die-area row of
+`signoff/pending`, which the new outline had closed; with the row removed,
+`signoff run` on the same layout ended in SIGNOFF PASS at `irc_combiner`
+with `signoff/pending` empty (run `signoff-clean-46b`). Every figure below names the run that made it; all come
+from that layout unless another run is named. Timing is sign-off's, on its
+own extraction with 5% OCV and propagated clocks. The SRAM has a
+typical-only Liberty view, so paths through it, power and IR drop are
+estimates, and its setup and hold figures are extrapolated past its tables
+(see Exceptions).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | 1.5 to 1 at 46% starting utilization, die 4,230,000 to 4,290,000 um2 | flow: core 2,496.88 x 1,664.64 um (46.07%, 1.5000 to 1), die 2,530.00 x 1,686.40 um (4,266,592 um2, 1.5002 to 1); signed off: die 2,518.96 x 1,735.36 um (4,371,300 um2) | floorplan check on `trial-46` and in CI; `signoff-eco4` |
-| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | new outline, ECO's own extraction after routing (not sign-off): WNS -0.29 ns at ss; signed off on the old outline: +0.156 ns | `clean-46`, `signoff-eco4` |
-| Hold | every corner, 0.05 ns uncertainty | new outline, ECO's own extraction: +0.06 ns (slow and fast corners loaded); signed off on the old outline: +0.059 ns at ff | `clean-46`, `signoff-eco4` |
-| Electrical | Liberty and SDC limits | new outline, ECO's own extraction: `sb_soft[2]` 1.63 ns and three more `sb_*` ports over 1.0 ns, SRAM `din0[10]` of region 2, half 1 at 0.15 ns against 0.12 | `clean-46` |
-| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench, CI |
-| Gate-level simulation | bench on synthesized and final netlists | 22 of 22 items on the old layout | `signoff-eco4` |
-| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-eco4` |
-| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 42,993 synthesized; 53,317 placed on the new outline (60,657 on the old), by class in `doc/plan.rst`; 51% final utilization | `grt-speed-d50`, `clean-46`, `eco4-d30` |
-| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps; skew target 0.27 ns at ss | designed tree, tree step's placement estimates: `clk` flop skew 0.353 ns at ss, 0.153 ns at ff; `axi_clk` 0.27 ns after the `clk` flop mean at ss, 0.06 ns before it at ff (3.5 ns before with the stock tree) | `clean-46`, `signoff-eco4` |
-| SRAM inputs | every address, control and data pin driven beside the macro, 0.12 ns | 336 `buf_12` drivers, one pin at 0.15 ns on the ECO's extraction; the old layout read up to 0.859 ns | `clean-46`, `driver-slew`, `scripts/sram_slew.sh` on `eco4-d30` |
-| Routing and DRC | signals on met1 to met4, clean decks and density | new outline: 0 router violations and 0 antenna nets after the ECO, no overflow at global route (decks not run); old layout: 0 markers with the density rules | `clean-46`, `density-eco4` |
-| Coverage | 90% lines and branches | 99.85% lines, 99.04% branches | `signoff-eco4` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 | `signoff-eco4`, `mutants-1` |
-| CI | ends at global placement, aim 20 minutes | 20 minutes on this machine, floorplan check and early sign-off pass | `make test` on commit 7b54e22 |
+| Outline | 1.5 to 1 at 46% starting utilization, die 4,230,000 to 4,290,000 um2 | core 2,496.88 x 1,664.64 um (46.07%, 1.5000 to 1), die 2,530.00 x 1,686.40 um (4,266,592 um2, 1.5002 to 1) | `signoff-clean-46b`, floorplan check |
+| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.016 ns at ss, +3.070 at tt, +3.940 at ff (`func`); `shift` +19.68 ns at ss | `signoff-clean-46b` |
+| Hold | every corner, 0.05 ns uncertainty | WNS +0.067 ns at ff, +0.154 at tt, +0.399 at ss (both modes) | `signoff-clean-46b` |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss in either mode at any corner | `signoff-clean-46b` |
+| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench, CI, `signoff-clean-46b` |
+| Gate-level simulation | bench on synthesized and final netlists | 22 of 22 items | `signoff-clean-46b` |
+| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-clean-46b` |
+| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 42,993 synthesized; 53,530 placed, by class in `doc/plan.rst` | `grt-speed-d50`, `clean-46b` |
+| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps; skew target 0.27 ns at ss | sign-off's clock checks pass (16 of 16); `clk` register arrivals spread 0.968 ns at ss, 0.532 at tt, 0.348 at ff, so the 0.27 ns target at ss is missed; `axi_clk` registers 0.14 ns before the `clk` register mean at ss, 0.11 before at ff; SRAM clock pins within 0.15 ns of it | `signoff-clean-46b`, `make clock-report` on `clean-46b` |
+| SRAM inputs | every address, control and data pin driven beside the macro, 0.12 ns | 336 `buf_12` drivers; worst pin 0.082 ns at ss, 0.038 at ff, on sign-off's parasitics (`scripts/sram_slew.sh`, 440 pins, none over) | `clean-46b`, `driver-slew` |
+| ECO | few instances, only changed nets routed, `make eco` repeats it | two rounds: 383 and 23 instances, 508 and 59 nets (33 clock leaves); setup -0.80 to +0.02 ns on its own extraction; `make eco` on the saved routed database gave byte-identical databases | `clean-46b`, `eco-repeat-46b` |
+| Routing and DRC | signals on met1 to met4, clean decks and density | 0 router violations, 0 antenna nets, no overflow at global route; DRC 3 of 3 with the kit's density rules | `clean-46b`, `signoff-clean-46b` |
+| LVS | clean | 10 of 10 items, SRAMs as black boxes | `signoff-clean-46b` |
+| Power, IR drop (estimates) | 3% static drop | 115 mW (40 mW of it the SRAMs at 5 mW each); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
+| Coverage | 90% lines and branches | coverage group 3 of 3; 99.85% lines and 99.04% branches in `signoff-eco4`, with the same RTL and bench | `signoff-clean-46b`, `signoff-eco4` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 (one equivalent mutant not counted); survivors in Known weaknesses | `signoff-clean-46b`, `mutants-1` |
+| CI | ends at global placement, aim 20 minutes | `make test` passed in a fresh clone with an empty `HOME` in 20 minutes, on a machine shared with a sign-off run; floorplan check and early sign-off pass | `make test` on commit 77995e5 |
 
 ## Status
 
 Closed: the RTL (frozen at commit 485d110), model and bench; the specified
-outline in the flow, with its derivation in `doc/plan.rst` and its check in
-CI; the SRAM input drivers; the designed clock tree; the ECO stage in the
-detailed-route session, which repairs on its own extraction and routes only
-the nets that it changes; the CI flow ending at global placement with the
-floorplan check and the early sign-off there; sign-off with the kit's
-density rules; the hand-off SDC that stands alone, the view read-back and
-the generated integration tables.
+outline, with its derivation in `doc/plan.rst` and its check in CI; the SRAM
+input drivers; the designed clock tree; the port buffers at their ports; the
+ECO stage on the router's saved database, in rounds of one session each,
+which repairs on its own extraction and routes only the nets that it
+changes; the CI flow ending at global placement with the floorplan check and
+the early sign-off; sign-off with the kit's density rules; `make signoff`
+from a clean clone with SIGNOFF PASS (run `signoff-clean-46b`); the hand-off
+views from that run: `make handoff` against the passing sign-off wrote the
+GDS, the abstract LEF, Liberty for ss, tt and ff, the logical and supply
+netlists, SPEF for each corner and a standalone SDC for each mode and corner,
+whose port delays and slacks equal the project's SDC's within 1 ps (six
+checks); each view's log names the database, its SHA-256 and commit 5fe1d04;
+the views were read back once (`runs/handoff-readback-clean-46b.rst`, whose
+boundary comparison fails, see Open); the
+generated tables of `doc/integration.rst` come from `clean-46b` and
+`signoff-clean-46b`.
 
-Open: `make signoff` from a clean clone on the specified outline
-(`clean-46`) ended at the GDS with setup -0.29 ns on the ECO's extraction,
-so the die-area goal stands in `signoff/pending` with the figure of the last
-signed-off layout, and sign-off, the own checks of the final database and
-the hand-off views were not run on it. `make eco` reproduction was not
-shown. The hand-off views and the integration
-tables in `doc/` still come from `eco4-d30`, and release 1.0 is not made.
+Open: the designed tree misses its own skew target of 0.27 ns at ss (the
+`clk` register arrivals spread 0.968 ns on sign-off's extraction), though
+sign-off's clock, hold and port-budget checks pass; ECO rounds after the
+first estimate new nets from placement because of RSZ-0074, whose cause was
+not settled; the `scan_out` tie buffers are removed by the ECO stage's sweep
+rather than in the stitch script; the hand-off Liberty views read the
+boundary slacks up to 0.314 ns larger than sign-off (read-back record). The fill and final steps after `make eco`
+were not repeated (`eco-repeat-46b` stopped once the ECO stage's databases
+matched).
+
+What was run for these figures: `clean-46b` (flow), `signoff-clean-46b`
+(every sign-off group, both modes, three corners), the own checks that
+`make signoff` runs after sign-off, `make handoff`, `make eco` (`eco-repeat-46b`, up to the ECO stage's result). The lock
+comparison ran from the project checkout (`signoff run --only lock`, 2 of 2).
 
 `irc_combiner` is the only level, so flat timing across a hierarchy does not
 apply.
@@ -92,22 +106,36 @@ apply.
   violations in its first pass (5,819 in run `eco-saved-46`), which its
   later passes clear; each round and each antenna pass costs a good part of
   a detailed route.
-- The ECO's antenna rounds after its own route reroute far more than the
-  changed nets (4,203 violations at the start of the pass after 135 new
-  diodes in `trial-46`).
-- The designed tree misses its 0.27 ns skew target on the new outline
-  (0.368 ns at ss on placement estimates, run `clock-trial`), because padding
-  only delays early branches and leaves within 0.2 ns of the mean are left
-  alone. `axi_clk` arrives 0.12 ns early at ff.
-- Resize after global placement takes about 35 to 43 minutes in one thread,
+- The ECO's antenna passes after its own route reroute far more than the
+  changed nets (3,364 violations at the start of the pass after 77 new
+  diodes in round 1 of `clean-46b`).
+- The designed tree misses its 0.27 ns skew target: on sign-off's
+  extraction the `clk` register arrivals spread 0.968 ns at ss (`make
+  clock-report` on `clean-46b`), against 0.353 ns on the tree step's
+  placement estimates in `clean-46`. Padding only delays early branches;
+  why the spread widens from the estimates to the extraction was not
+  traced. Hold and the port budgets hold at every corner all the same
+  (`signoff-clean-46b`).
+- After an ECO route, the global router gives no tree to the pins of some
+  nets that the router touched (RSZ-0074 in repair_design, also after a
+  full global route; run `eco-saved-46`), so ECO rounds after the first
+  estimate new nets from placement. The cause was not settled.
+- `flow/scan_stitch.tcl` leaves behind the tie buffer that synthesis put
+  ahead of each `scan_out` port, under the port's name; the ECO stage's last
+  step removes the 16 cells (`flow/eco_sweep.tcl`). The fix belongs in the
+  stitch script, where it would change every stage after placement.
+- Resize after global placement takes 35 to 48 minutes in one thread,
   most of it in delay calculation on long nets.
 - The 0.12 ns SRAM limit is read on the driver's 20 to 80% slew scale; the
   SRAM's Liberty uses 10 to 90%, and whether the timer converts between them
   at the pin was not checked.
-- The Liberty views' boundary slacks differed from sign-off's by up to
-  0.49 ns (hold, `smp_*`, ss) in the read-back of the `eco4-d30` views, partly
-  because sign-off reports only the worst path into each endpoint. The cause
-  was not settled.
+- The Liberty views read the boundary slacks larger than sign-off does, by
+  up to 0.314 ns (setup, `s_axi_*` inputs, ss) and 0.254 ns (hold, `smp_*`,
+  ss), so the read-back of the `clean-46b` views fails its 10 ps tolerance
+  (`runs/handoff-readback-clean-46b.rst`), and the SPEF on the supply
+  netlist leaves 1,007 drivers unannotated. Part of it is that sign-off
+  reports only the worst path into each endpoint; the cause was not
+  settled, so the views are optimistic at the boundary by up to that much.
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
   is about a quarter above its planned size at the smallest multiplier count.
 - `s_axi_bready` and `s_axi_rready` reach the `bvalid` and `rvalid` flops
@@ -126,8 +154,9 @@ with its SRAM macros is read from `$PDK_ROOT`. Results go to `build/`.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the X check, the own checks on their bad inputs, and the flow through global placement with the floorplan check and the early sign-off |
-| `make final` | The flow from RTL to GDS in `build/flow`, with the ECO as a stage of its own on the router's saved database (`eco/routed.odb`) |
-| `make eco` | The ECO stage again from the saved routed database, then fill and the final steps |
+| `make final` | The flow from RTL to GDS in `build/flow`; the ECO is a stage of its own between detailed routing and fill, on 14 threads (`ECO_CORES`), the rest on 8 |
+| `make eco` | The ECO stage again from the saved routed database (`eco/routed.odb`): its rounds, each in a session of its own, and its sweep, then fill and the final steps |
+| `make eco-sweep` | Only the ECO stage's last step again, on its last round's database, then fill and the final steps |
 | `make signoff` | The flow, `signoff run` with every check on 14 cores with its figures recorded, the project's own checks on the final database and their bad inputs, and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF, and SDC for each mode and corner in `build/handoff` |
 | `make handoff-readback` | Reads each view back once and writes a record in `runs/` |
