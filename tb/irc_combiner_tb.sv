@@ -816,14 +816,19 @@ module irc_combiner_tb;
     scan_in = 0;
     drive_idle();
 
-    // assert the resets 1 ns in, before the first clock rise at half a period. a pin held low from
-    // time 0 has no falling edge, so the flops would keep their start values until that rise.
-    #1;
+    // assert the resets together an eighth of a period in, before the first clock rise. a pin held low
+    // from time 0 has no falling edge, so the flops would keep their start values until that rise.
+    #(period_ns / 8.0);
     core_reset_bench = 1;
     axi_reset_bench = 1;
-    repeat (12) @(negedge clk);
-    axi_wait_pre();
+
+    // minimum low times, 4 clk and 4 axi_clk cycles. time 0 is a falling clk edge with axi_clk low,
+    // so the axi release lands where axi_wait_pre would put it and edge 0 is still an axi_clk rise.
+    repeat (4) @(negedge clk);
+    #(period_ns / 8.0);
     core_reset_bench = 0;
+    repeat (4) @(negedge clk);
+    #(period_ns / 8.0);
     axi_reset_bench = 0;
     counting = 1;
   endtask
