@@ -16,9 +16,24 @@ fail() {
 for file in "$database" "$signoff/report.json" "$clock/clock_report.tsv"; do
   [ -f "$file" ] || fail "$file missing"
 done
-database=$(readlink -f "$database")
-signoff=$(readlink -f "$signoff")
-clock=$(readlink -f "$clock")
+
+# inputs below the checkout
+# the generated headers name these paths; symlinks stay unresolved, so that a build folder
+# linked in from another disk still reads as build/...
+below_root() {
+  local path
+  path=$(realpath -s -m --relative-to="$root" "$1") || return 1
+  case "$path" in
+    ..|../*) return 1 ;;
+  esac
+  echo "$path"
+}
+relative=$(below_root "$database") || fail "$database is outside $root"
+database=$relative
+relative=$(below_root "$signoff") || fail "$signoff is outside $root"
+signoff=$relative
+relative=$(below_root "$clock") || fail "$clock is outside $root"
+clock=$relative
 mkdir -p "$out"
 out=$(readlink -f "$out")
 work=$(mktemp -d)

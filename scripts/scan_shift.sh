@@ -1,6 +1,6 @@
 #!/bin/bash
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BUILD:-/var/cache/irc_work/checks}/scan_shift
+build=${BUILD:-$root/build/checks}/scan_shift
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 design=${1:-$root/build/flow/results/sky130hd/irc_combiner/base/6_final.odb}

@@ -1,6 +1,6 @@
 #!/bin/bash
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BUILD:-/var/cache/irc_work/checks}/xcheck
+build=${BUILD:-$root/build/checks}/xcheck
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 override=$1
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-/var/cache/irc_work/buffer}
+build=${1:-${BUILD:-$root/build/unit/buffer}}
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 mkdir -p "$build"
 verilator --binary --timing --assert -j 8 --x-initial unique --x-assign unique --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-/var/cache/irc_work/trellis}
+build=${1:-${BUILD:-$root/build/unit/trellis}}
 mkdir -p "$build"
 verilator --binary --timing --assert -j 8 --x-initial unique --x-assign unique --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top irc_trellis_tb -Mdir "$build/obj" -o irc_trellis_tb \
