@@ -152,15 +152,22 @@ $(HANDOFF)/irc_combiner_%.spef: $(HANDOFF_ODB) flow/handoff_spef.tcl | handoff-s
 	  $(VIEW_SESSION) flow/handoff_spef.tcl; } >$(HANDOFF_LOGS)/spef_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/spef_$*.log; exit 1; }
 
-# write_timing_model would count the driving cell into every arc, so the model's sdc has none
+# write_timing_model would count the driving cell into every arc, so the model's sdc has none;
+# it drops port delays and loads itself, and the margins measured beside it need them gone
 $(HANDOFF_LOGS)/model.sdc: constraints/irc_combiner.sdc
 	mkdir -p $(HANDOFF_LOGS)
-	sed '/^set_driving_cell/d' $< >$@
+	sed -E '/^(set_driving_cell|set_input_delay|set_output_delay|set_load)[[:space:]]/d' $< >$@
+	grep '^set_timing_derate' $< >$(HANDOFF_LOGS)/model_derates.sdc
+	grep '^set_driving_cell' $< >$(HANDOFF_LOGS)/model_drivers.sdc
+	test -s $(HANDOFF_LOGS)/model_derates.sdc && test -s $(HANDOFF_LOGS)/model_drivers.sdc
 
 # one session a corner, or the fast view takes the slow corner's clock-to-output
-$(HANDOFF)/irc_combiner_%.lib: $(HANDOFF)/irc_combiner_%.spef $(HANDOFF_LOGS)/model.sdc $(VIEWS_DIR)/$(SRAM).lib flow/handoff_lib.tcl | handoff-source
+$(HANDOFF)/irc_combiner_%.lib: $(HANDOFF)/irc_combiner_%.spef $(HANDOFF_LOGS)/model.sdc $(VIEWS_DIR)/$(SRAM).lib \
+		flow/handoff_lib.tcl flow/handoff_lib_derate.py | handoff-source
 	{ cat $(SOURCE_LOG); HANDOFF_LIBS="$(CELL_LIB)/sky130_fd_sc_hd__$*.lib $(VIEWS_DIR)/$(SRAM).lib" \
 	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model.sdc HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
+	  HANDOFF_DERATES=$(HANDOFF_LOGS)/model_derates.sdc HANDOFF_DRIVERS=$(HANDOFF_LOGS)/model_drivers.sdc \
+	  HANDOFF_FIGURES=$(HANDOFF_LOGS)/lib_$*_figures.tsv \
 	  $(VIEW_SESSION) flow/handoff_lib.tcl; } >$(HANDOFF_LOGS)/lib_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/lib_$*.log; exit 1; }
 
