@@ -70,7 +70,9 @@ gplace: views
 	$(ORFS) $(RESULTS)/$(GPLACE).odb
 
 check-floorplan: place
-	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/check_floorplan.tcl
+	mkdir -p $(BUILD)/checks
+	RESULTS_DIR=$(RESULTS) openroad -no_init -exit flow/check_floorplan.tcl >$(BUILD)/checks/floorplan.log 2>&1; \
+	  status=$$?; cat $(BUILD)/checks/floorplan.log; exit $$status
 
 check-floorplan-gp: gplace
 	RESULTS_DIR=$(RESULTS) PLACE_STAGE=$(GPLACE) openroad -no_init -exit flow/check_floorplan.tcl
@@ -118,7 +120,7 @@ view_corner = $(patsubst $(call view_mode,$1)_%,%,$1)
 .PHONY: handoff handoff-source gds lef lib netlist spef sdc-views handoff-sdc handoff-sdc-bad handoff-readback integration-tables
 .DELETE_ON_ERROR:
 
-handoff: gds lef lib netlist spef sdc-views
+handoff: gds lef lib netlist spef sdc-views handoff-reports
 
 gds: $(HANDOFF)/irc_combiner.gds
 lef: $(HANDOFF)/irc_combiner.lef
@@ -167,9 +169,19 @@ $(HANDOFF)/irc_combiner_%.lib: $(HANDOFF)/irc_combiner_%.spef $(HANDOFF_LOGS)/mo
 	{ cat $(SOURCE_LOG); HANDOFF_LIBS="$(CELL_LIB)/sky130_fd_sc_hd__$*.lib $(VIEWS_DIR)/$(SRAM).lib" \
 	  HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model.sdc HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
 	  HANDOFF_DERATES=$(HANDOFF_LOGS)/model_derates.sdc HANDOFF_DRIVERS=$(HANDOFF_LOGS)/model_drivers.sdc \
-	  HANDOFF_FIGURES=$(HANDOFF_LOGS)/lib_$*_figures.tsv \
+	  HANDOFF_FIGURES=$(HANDOFF_LOGS)/lib_$*_figures.tsv HANDOFF_MODEL=$(HANDOFF_LOGS)/lib_$*_model.lib \
 	  $(VIEW_SESSION) flow/handoff_lib.tcl; } >$(HANDOFF_LOGS)/lib_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/lib_$*.log; exit 1; }
+
+# the derated view must refuse a model whose arc differs from the measured one by 2 ps
+.PHONY: handoff-lib-bad
+handoff-lib-bad: $(HANDOFF)/irc_combiner_ss_100C_1v60.lib
+	mkdir -p $(HANDOFF_LOGS)/bad
+	awk -F '\t' -v OFS='\t' '!done && $$1 == "underated" && $$2 == "input" { $$8 = sprintf("%.6f", $$8 + 0.002); done = 1 } { print }' \
+	  $(HANDOFF_LOGS)/lib_ss_100C_1v60_figures.tsv >$(HANDOFF_LOGS)/bad/lib_figures.tsv
+	! python3 flow/handoff_lib_derate.py $(HANDOFF_LOGS)/lib_ss_100C_1v60_model.lib $(HANDOFF_LOGS)/bad/lib_figures.tsv \
+	  $(HANDOFF_LOGS)/model_derates.sdc /dev/null $(HANDOFF_LOGS)/bad/irc_combiner.lib >$(HANDOFF_LOGS)/bad/lib.log 2>&1
+	grep '^FAIL handoff_lib: 1 arcs disagree' $(HANDOFF_LOGS)/bad/lib.log
 
 # one sdc for each mode and corner, with the mean clock arrivals of that corner as numbers
 sdc_session = HANDOFF_LIBS="$(CELL_LIB)/sky130_fd_sc_hd__$(call view_corner,$1).lib $(VIEWS_DIR)/$(SRAM).lib" \
@@ -199,6 +211,26 @@ handoff-sdc-bad: $(HANDOFF)/irc_combiner_func_ss_100C_1v60.sdc
 	! $(call sdc_session,func_ss_100C_1v60) HANDOFF_SDC=$(HANDOFF_LOGS)/bad/irc_combiner_func_ss_100C_1v60.sdc \
 	  $(VIEW_SESSION) flow/handoff_sdc_check.tcl >$(HANDOFF_LOGS)/bad/sdc_check.log 2>&1
 	grep '^FAIL handoff_sdc func ss_100C_1v60: .* port delays differ .*smp_' $(HANDOFF_LOGS)/bad/sdc_check.log
+
+# reports of the sign-off that source.log names, and the own checks' results, beside the views
+HANDOFF_CHECKS ?= $(BUILD)/checks
+HANDOFF_FLOORPLAN_LOG ?= $(HANDOFF_CHECKS)/floorplan.log
+BAD_REPORTS = $(HANDOFF_LOGS)/bad_reports
+.PHONY: handoff-reports handoff-reports-bad
+
+handoff-reports: handoff-source
+	test -n "$(HANDOFF_RUN)" || { echo "FAIL handoff_reports: set HANDOFF_RUN"; exit 1; }
+	bash scripts/handoff_reports.sh $(HANDOFF_SIGNOFF) $(HANDOFF_CHECKS) $(HANDOFF) $(HANDOFF_RUN) $(SOURCE_LOG) $(HANDOFF_FLOORPLAN_LOG)
+
+# the reports must fail on a copy of the sign-off with one timing report taken out
+handoff-reports-bad: handoff-source
+	rm -rf $(BAD_REPORTS)
+	mkdir -p $(BAD_REPORTS)/signoff
+	cd $(HANDOFF_SIGNOFF) && cp --parents report.json timing/*/*/*.rpt drc/*.lyrdb antenna/antenna.* ir/*.log $(BAD_REPORTS)/signoff/
+	rm $(BAD_REPORTS)/signoff/timing/shift/ff_n40C_1v95/hold.rpt
+	! bash scripts/handoff_reports.sh $(BAD_REPORTS)/signoff $(HANDOFF_CHECKS) $(BAD_REPORTS) $(HANDOFF_RUN) $(SOURCE_LOG) \
+	  $(HANDOFF_FLOORPLAN_LOG) >$(BAD_REPORTS)/run.log 2>&1
+	grep '^FAIL handoff_reports reports missing: .*timing/shift/ff_n40C_1v95/hold.rpt' $(BAD_REPORTS)/run.log
 
 # read every view back and compare its boundary timing with sign-off: make handoff-readback HANDOFF_RUN=name
 READBACK_RECORD ?= runs/handoff-readback-$(HANDOFF_RUN).rst
@@ -256,8 +288,9 @@ own-checks-bad-final:
 
 # sign-off: every step runs, then a summary
 .PHONY: signoff sram-slew cell-classes
+RUN ?= $(shell git rev-parse --short HEAD)
 signoff:
-	sh flow/signoff.sh $(RESULTS) $(BUILD)
+	RUN=$(RUN) sh flow/signoff.sh $(RESULTS) $(BUILD)
 
 # tests
 PYTHON ?= /usr/bin/python3

@@ -10,7 +10,7 @@ read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
 set design [[ord::get_db_block] getName]
-set model $::env(HANDOFF_LIB).model
+set model $::env(HANDOFF_MODEL)
 write_timing_model -library_name ${design}_$::env(HANDOFF_CORNER) -cell_name $design $model
 
 # write_timing_model sets the sdc's derates aside while it works, so its setup and hold arcs
@@ -147,5 +147,5 @@ puts $out "  corner also uses, so every figure here through the SRAM macros is a
 close $out
 exec python3 flow/handoff_lib_derate.py $model $::env(HANDOFF_FIGURES) \
   $::env(HANDOFF_DERATES) $header $::env(HANDOFF_LIB) >@ stdout 2>@ stderr
-file delete $model $header
+file delete $header
 puts "wrote $::env(HANDOFF_LIB)"

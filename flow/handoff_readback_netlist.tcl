@@ -23,12 +23,71 @@ if {[llength $macros] != 8} {
 }
 
 # parasitics of each corner on this netlist
+# the extraction has no net for a pin that drives no wire (an unused output, an unread input port,
+# a supply port), which the annotation report lists with the rest, so each listed driver is sorted
+proc driver_class {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    if {$name in {VDD VSS}} {
+      return supply
+    }
+    set net [get_nets -quiet $name]
+  } else {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      return unknown
+    }
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {![llength $net]} {
+    return unconnected
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] + [llength $outputs] == 0} {
+    return "no load"
+  }
+  return wire
+}
+
+set bad 0
 foreach spef $::env(READBACK_SPEFS) {
   if {![file exists $spef]} {
     fail "$spef missing"
   }
   read_spef $spef
   puts "spef [file tail $spef]"
-  report_parasitic_annotation
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set classes {}
+  set listed 0
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+      puts [string trim $line]
+      set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+      if {$partial ne "" && $count > 0} {
+        incr bad
+        puts "  $count drivers partially annotated"
+      }
+      continue
+    }
+    set driver [string trim $line]
+    if {$driver eq "" || $section ne "unannotated"} continue
+    incr listed
+    set class [driver_class $driver]
+    dict incr classes $class
+    if {$class in {wire unknown}} {
+      incr bad
+      puts "  unannotated driver of a wire: $driver"
+    }
+  }
+  dict for {class count} $classes {
+    puts "  unannotated, $class: $count"
+  }
 }
-puts "PASS $name: linked, [llength $cells] instances"
+if {$bad} {
+  fail "$bad drivers of a wire without parasitics"
+}
+puts "PASS $name: linked, [llength $cells] instances[expr {[llength $::env(READBACK_SPEFS)] ? ", every driver of a wire annotated" : ""}]"

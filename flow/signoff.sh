@@ -1,6 +1,7 @@
 #!/bin/sh
 results=$1
 build=$2
+run=${RUN:-$(git rev-parse --short HEAD)}
 make=${MAKE:-make}
 summary=""
 failed=""
@@ -20,7 +21,7 @@ step() {
 }
 
 step final $make --no-print-directory final
-step signoff signoff run signoff/irc_combiner.toml -j "${SIGNOFF_JOBS:-14}" --record
+step signoff signoff run signoff/irc_combiner.toml -j "${SIGNOFF_JOBS:-14}" --record --release
 step check-floorplan $make --no-print-directory check-floorplan
 step xcheck env BUILD="$build/checks" scripts/xcheck.sh
 step scan_shift $make --no-print-directory scan-shift
@@ -38,7 +39,10 @@ step clock_slew $make --no-print-directory clock-slew "CHECK_SPEF=$spef"
 step sram_slew $make --no-print-directory sram-slew "CHECK_SPEF=$spef"
 step cell_classes $make --no-print-directory cell-classes
 step own-checks-bad-final $make --no-print-directory own-checks-bad-final
-step handoff $make --no-print-directory handoff
+step handoff $make --no-print-directory handoff HANDOFF_RUN="$run"
+step handoff-lib-bad $make --no-print-directory handoff-lib-bad HANDOFF_RUN="$run"
+step handoff-reports-bad $make --no-print-directory handoff-reports-bad HANDOFF_RUN="$run"
+step handoff-readback $make --no-print-directory handoff-readback HANDOFF_RUN="$run"
 
 echo
 printf "%s" "$summary"

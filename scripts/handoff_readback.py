@@ -113,14 +113,23 @@ if (work / "physical.log").is_file():
         elif corner and re.search(r"unannotated|annotated", line, re.I):
             annotation.append(f"{corner}: {line.strip()}")
 signoff_name = signoff.name
+root = Path(__file__).resolve().parent.parent
+
+
+def shown(path):
+    try:
+        return path.relative_to(root)
+    except ValueError:
+        return path
+
 
 text = [f"Hand-off read-back, {run}", "=" * len(f"Hand-off read-back, {run}"), ""]
 text.append(
-    f"The hand-off views in ``{views}`` were read back in fresh sessions with the tools that chip "
+    f"The hand-off views in ``{shown(views)}`` were read back in fresh sessions with the tools that chip "
     f"integration uses. OpenROAD read the abstract LEF, each corner's Liberty and hand-off SDC under a "
     f"test top that holds one ``irc_combiner``. OpenSTA linked both netlists and read each corner's SPEF "
     f"onto the physical netlist, and KLayout read the GDS. The boundary slacks of the test top are "
-    f"compared below with sign-off's in ``{signoff}``.")
+    f"compared below with sign-off's in ``{shown(signoff)}``.")
 text.append("")
 text.append("The views came from this source, as their logs give it::")
 text.append("")

@@ -14,10 +14,10 @@ fail() {
 [ -n "$run" ] && [ -n "$views" ] && [ -n "$signoff" ] || fail "usage: $0 RUN VIEWS_FOLDER SIGNOFF_FOLDER [RECORD.rst]"
 [ -d "$views" ] || fail "$views missing"
 [ -f "$signoff/report.json" ] || fail "$signoff/report.json missing"
-views=$(readlink -f "$views")
-signoff=$(readlink -f "$signoff")
+views=$(realpath -s "$views")
+signoff=$(realpath -s "$signoff")
 mkdir -p "$(dirname "$record")"
-record=$(readlink -f "$record")
+record=$(realpath -s "$record")
 work=$views/logs/readback
 rm -rf "$work"
 mkdir -p "$work"

@@ -20,11 +20,16 @@ commit=$(git -C "$root" rev-parse --short HEAD 2>/dev/null) || fail "no git comm
 changed=$(git -C "$root" status --porcelain --untracked-files=no | wc -l)
 [ "$changed" -eq 0 ] && tree="clean" || tree="$changed tracked files changed"
 
+# paths inside the checkout stay relative, through the build link
+relative() {
+  realpath -s --relative-to="$root" "$1"
+}
+
 echo "run ${run:-(not named)}"
-echo "database $(readlink -f "$database")"
-echo "layout $(readlink -f "$layout")"
+echo "database $(relative "$database")"
+echo "layout $(relative "$layout")"
 echo "commit $commit ($tree)"
-/usr/bin/python3 - "$database" "$layout" "$signoff/report.json" <<'PYTHON' || exit 1
+/usr/bin/python3 - "$database" "$layout" "$signoff/report.json" "$(relative "$signoff")/report.json" <<'PYTHON' || exit 1
 import hashlib
 import json
 import sys
@@ -38,7 +43,7 @@ def digest(path):
     return sha.hexdigest()
 
 
-database, layout, report_path = sys.argv[1:4]
+database, layout, report_path, report_name = sys.argv[1:5]
 report = json.load(open(report_path))
 inputs = report.get("inputs", {})
 verdict = report.get("verdict")
@@ -55,5 +60,5 @@ for kind, path, suffix in (("database", database, ".odb"), ("layout", layout, ".
 if verdict != "PASS":
     print(f"FAIL handoff_source {report_path} verdict is {verdict}, not PASS")
     sys.exit(1)
-print(f"signoff {report_path} verdict PASS on these files")
+print(f"signoff {report_name} verdict PASS on these files")
 PYTHON
