@@ -34,13 +34,52 @@ repeat these lines in a comment at the top.
    * - ``irc_combiner.v``
      - Logical netlist, without taps, fill, decap and diodes
    * - ``irc_combiner_physical.v``
-     - Netlist with every cell and its supply pins, for LVS at the chip
+     - Netlist with every cell and its supply pins, for LVS at the chip and
+       for timing with the SPEF
    * - ``irc_combiner_<corner>.spef``
      - Parasitics of each corner, from the extraction rules and via
        resistances of sign-off
    * - ``irc_combiner_<mode>_<corner>.sdc``
      - Constraints of the ``func`` and ``shift`` modes at each corner, with
        no file sourced
+   * - ``reports/``
+     - Reports of the sign-off that passed this database, and the results of
+       the block's own checks, listed in ``reports/index.rst``
+
+The SPEF belongs with ``irc_combiner_physical.v``. The logical netlist lacks
+the antenna diodes that the extracted nets reach, so OpenSTA finds those nets
+only partly annotated on it. On the physical netlist every driver of a wire
+is annotated. OpenSTA still lists the drivers that reach no wire as
+unannotated: the supply ports, the unread AXI inputs, and outputs that drive
+nothing, such as the clock tree's dummy loads, the unused tie outputs and the
+SRAMs' second read port. The read-back sorts each listed driver and fails on
+any that drives a wire.
+
+Hand-off reports
+~~~~~~~~~~~~~~~~
+
+``reports/index.rst`` names the run, the database and its SHA-256 and the
+sign-off verdict, and marks the figures that are estimates because the SRAM
+has a typical-only Liberty view (power, IR drop and paths through the SRAMs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``reports/report.json``, ``reports/summary.txt``
+     - Sign-off verdict and figures, and a short summary of them
+   * - ``reports/timing/<mode>_<corner>/*.rpt``
+     - Setup, hold, slew, capacitance and fanout reports for ``func`` and
+       ``shift`` at each corner
+   * - ``reports/drc*``, ``reports/lvs.txt``, ``reports/antenna*``
+     - DRC marker databases and summary, LVS and antenna results
+   * - ``reports/ir*``, ``reports/power.txt``
+     - IR drop and power, both estimates
+   * - ``reports/checks/``
+     - Floorplan, X check, scan shift, clock report, clock slew and SRAM
+       input slew results
 
 Outline and pins
 ----------------
@@ -111,6 +150,38 @@ from the clock edge at the block's clock pin, and include the insertion to
 the mean of the port registers, so each SDC holds only at its own corner. The
 clocks must be propagated when the hand-off SDC is used with the netlist and
 SPEF.
+
+Timing models and on-chip variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the block with a 5% derate on every cell and net delay (0.95
+early, 1.05 late, and 0.90 and 1.10 on the SRAMs). OpenSTA's
+``write_timing_model`` sets the derates aside while it builds a model, so its
+setup and hold arcs leave out 5% of the clock insertion and of the path from
+the pin, which made the boundary up to 0.314 ns optimistic at
+``ss_100C_1v60``. The Liberty models are therefore written in two steps. The
+model is written first, and its setup and hold arcs are measured again without
+derates, which must reproduce them within 1 ps. They are then measured with
+sign-off's derates and with the SDC's ``sky130_fd_sc_hd__buf_4`` driving each
+input, clock pins included, and the derated values replace them. The driver's
+own delay is left out, because the chip adds it at the pin.
+
+The chip applies on-chip variation to the block's arcs as follows, so that
+nothing is counted twice:
+
+- The setup and hold arcs already hold the block's derates. Set no
+  ``-cell_check`` derate on the block's cell.
+- The clock-to-output arcs hold the late derated delay divided by 1.05. Give
+  the block's cell the same 0.95 early and 1.05 late ``-cell_delay`` derates
+  that the hand-off SDC sets, so that they come back to sign-off's values.
+  The early value is then no later than sign-off's at any output, because
+  every output path has one route from the clock pin.
+
+Read back this way under a test top, every port group of both modes at the
+three corners lies within 1 ps of sign-off (record
+``runs/handoff-readback-clean-46b-derated.rst``), so no pessimism is left to
+allow for. A chip that applies a larger derate to the block's cell makes only
+the clock-to-output arcs slower.
 
 Resets
 ------
