@@ -129,13 +129,16 @@ apply.
 - The 0.12 ns SRAM limit is read on the driver's 20 to 80% slew scale; the
   SRAM's Liberty uses 10 to 90%, and whether the timer converts between them
   at the pin was not checked.
-- The Liberty views read the boundary slacks larger than sign-off does, by
-  up to 0.314 ns (setup, `s_axi_*` inputs, ss) and 0.254 ns (hold, `smp_*`,
-  ss), so the read-back of the `clean-46b` views fails its 10 ps tolerance
-  (`runs/handoff-readback-clean-46b.rst`), and the SPEF on the supply
-  netlist leaves 1,007 drivers unannotated. Part of it is that sign-off
-  reports only the worst path into each endpoint; the cause was not
-  settled, so the views are optimistic at the boundary by up to that much.
+- The Liberty views' clock-to-output arcs hold the late derated delay
+  divided by 1.05, so they equal sign-off's only where the chip gives the
+  block's cell the same 0.95 and 1.05 cell-delay derates that the hand-off
+  SDC sets (integration notes). One table cannot carry both the early and
+  the late delay.
+- Three clock delay buffers of `flow/clock_balance.tcl` (`delaybuf_7_clk`,
+  `delaybuf_8_clk`, `delaybuf_17_clk`) drive nets with no load in the final
+  netlist. They time nothing and cost a little clock power; the SPEF
+  read-back found them among the drivers with no wire. Removing them changes
+  the layout, so it was left for a later release.
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
   is about a quarter above its planned size at the smallest multiplier count.
 - `s_axi_bready` and `s_axi_rready` reach the `bvalid` and `rvalid` flops
@@ -157,9 +160,9 @@ with its SRAM macros is read from `$PDK_ROOT`. Results go to `build/`.
 | `make final` | The flow from RTL to GDS in `build/flow`; the ECO is a stage of its own between detailed routing and fill, on 14 threads (`ECO_CORES`), the rest on 8 |
 | `make eco` | The ECO stage again from the saved routed database (`eco/routed.odb`): its rounds, each in a session of its own, and its sweep, then fill and the final steps |
 | `make eco-sweep` | Only the ECO stage's last step again, on its last round's database, then fill and the final steps |
-| `make signoff` | The flow, `signoff run` with every check on 14 cores with its figures recorded, the project's own checks on the final database and their bad inputs, and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF, and SDC for each mode and corner in `build/handoff` |
-| `make handoff-readback` | Reads each view back once and writes a record in `runs/` |
+| `make signoff RUN=name` | The flow, `signoff run --release` with every check on 14 cores with its figures recorded, the project's own checks on the final database and their bad inputs, the hand-off views and reports, and their read-back, which must pass (record `runs/handoff-readback-name.rst`); `RUN` defaults to the commit |
+| `make handoff HANDOFF_RUN=name` | GDS, LEF, Liberty for each corner, netlists, SPEF, SDC for each mode and corner, and the passing sign-off's reports with an index, in `build/handoff` |
+| `make handoff-readback HANDOFF_RUN=name` | Reads each view back once, compares its boundary slacks with sign-off's within 10 ps, and writes a record in `runs/` |
 | `make integration-tables` | Regenerates the generated tables of `doc/integration.rst` from a database and a sign-off run |
 | `make clock-report`, `clock-slew`, `sram-slew`, `scan-shift`, `cell-classes` | The own checks of the final database |
 | `make picture` | Renders the final layout into `doc/layout.png` |
