@@ -219,3 +219,13 @@ instances after placement, taps excluded.
      - LEF, GDS, both netlists, six SDC read back
      - 
      - 
+   * - ``handoff-readback-clean-46b-derated``
+     - ``clean-46b``'s views written again at 1c2399d (derated check arcs and clock-to-output tables), read back in fresh sessions
+     - Views
+     - every port group within 0.001 of sign-off, both modes, three corners
+     - 
+     - within 0.001 of sign-off
+     - 
+     - LEF, GDS, both netlists, six SDC read back; every SPEF driver of a wire annotated
+     - 
+     - 
