@@ -287,10 +287,14 @@ own-checks-bad-final:
 	grep -q '^FAIL clock_slew tight ss_100C_1v60: .* [1-9][0-9]* over$$' $(BUILD)/clock_slew_bad.log
 
 # sign-off: every step runs, then a summary
-.PHONY: signoff sram-slew cell-classes
+.PHONY: signoff signoff-checks sram-slew cell-classes
 RUN ?= $(shell git rev-parse --short HEAD)
 signoff:
 	RUN=$(RUN) sh flow/signoff.sh $(RESULTS) $(BUILD)
+
+# every step of make signoff after the flow, on the results already built
+signoff-checks:
+	SIGNOFF_FLOW=0 RUN=$(RUN) sh flow/signoff.sh $(RESULTS) $(BUILD)
 
 # tests
 PYTHON ?= /usr/bin/python3

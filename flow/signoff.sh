@@ -20,8 +20,15 @@ step() {
   fi
 }
 
-step final $make --no-print-directory final
-step signoff signoff run signoff/irc_combiner.toml -j "${SIGNOFF_JOBS:-14}" --record --release
+# a release compares its figures with runs/signoff.csv, which only a run of its own may write
+if [ "${SIGNOFF_FLOW:-1}" = 1 ]; then
+  step final $make --no-print-directory final
+else
+  echo "== final skipped: sign-off of the results already in $results"
+  summary="${summary}SKIP final (results of an earlier run)
+"
+fi
+step signoff signoff run signoff/irc_combiner.toml -j "${SIGNOFF_JOBS:-14}" --release
 step check-floorplan $make --no-print-directory check-floorplan
 step xcheck env BUILD="$build/checks" scripts/xcheck.sh
 step scan_shift $make --no-print-directory scan-shift
