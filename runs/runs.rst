@@ -229,3 +229,23 @@ instances after placement, taps excluded.
      - LEF, GDS, both netlists, six SDC read back; every SPEF driver of a wire annotated
      - 
      - 
+   * - ``release-1.0.1``
+     - ``make signoff`` of commit 2eb8a17 in a fresh clone, started once
+     - GDS; sign-off step stopped (SIGNOFF ERROR on ``--record`` with ``--release``)
+     - as ``clean-46b`` (final database byte-identical)
+     - 
+     - as ``clean-46b``
+     - 0
+     - GDS equal to 1.0's apart from header dates
+     - 562,696 final
+     - 42,993 synthesized, 53,530 final
+   * - ``release-1.0.1-checks``
+     - ``make signoff-checks`` at 15e00a1 on ``release-1.0.1``'s results
+     - ``signoff run --release``: SIGNOFF PASS, own checks, views, read-back
+     - +0.016 at ss
+     - 0
+     - +0.067 at ff
+     - 
+     - DRC 3 of 3, LVS 10 of 10
+     - 562,696
+     - 
