@@ -9,19 +9,58 @@ trellis. It is one flat hard block on sky130hd at 80 MHz.
 
 ![routed layout, macros in two rows around the logic band](doc/layout.png)
 
-**Release 1.0** is the commit that first carries this line; its flow files are those of run
-`clean-46b`: `make signoff` from a clean clone (commit 9bdc327, later flow
-commits pulled in before the stages that read them, up to b6ea04b; record in
-`runs/clean-46b.rst`) reached the GDS on the specified 46%, 1.5 to 1
-outline, and its sign-off failed only on the stale die-area row of
-`signoff/pending`, which the new outline had closed; with the row removed,
-`signoff run` on the same layout ended in SIGNOFF PASS at `irc_combiner`
-with `signoff/pending` empty (run `signoff-clean-46b`). Every figure below names the run that made it; all come
-from that layout unless another run is named. Timing is sign-off's, on its
-own extraction with 5% OCV and propagated clocks. The SRAM has a
-typical-only Liberty view, so paths through it, power and IR drop are
-estimates, and its setup and hold figures are extrapolated past its tables
-(see Exceptions).
+**Release 1.0.1** is not made yet. Run `release-1.0.1` (record
+`runs/release-1.0.1.rst`), `make signoff RUN=release-1.0.1` at commit
+2eb8a17, started once in a fresh clone with an empty `HOME` and never
+restarted, rebuilt every stage in 2 h 10 min on 8 threads with the ECO stage
+on 14. Its final database has the SHA-256 of release 1.0's (`afc749c8...`),
+and its GDS equals 1.0's apart from the header dates (KLayout's LayoutDiff).
+Its sign-off step stopped at once with SIGNOFF ERROR, because `make signoff`
+passed `--record` together with `--release`, which `signoff` refuses, and
+every later step failed for want of that sign-off. Commit 15e00a1 drops
+`--record` and adds `make signoff-checks`, which ran every step after the
+flow on that run's results (run `release-1.0.1-checks`): `signoff run
+--release` ended in SIGNOFF PASS (29 groups; lock, frozen, rebuilt, levels
+and faults not applicable, and the lock group passed from the project
+checkout) with 1.0's figures, and every own check passed. It wrote the views and their reports, and the views read back within 1 ps of sign-off at all 36 port groups (record `runs/handoff-readback-release-1.0.1.rst`); the step ended with "PASS signoff: every step" after 73 minutes. A plain
+`make signoff` of a commit at or after 15e00a1 is still needed to make the
+release. Until then the layout and every figure in the table below are
+release 1.0's.
+
+What changed on main since 1.0, for release 1.0.1:
+
+1. The Liberty views carry sign-off's on-chip variation. OpenSTA's
+   `write_timing_model` sets the SDC's derates aside, so 1.0's setup and
+   hold arcs left out 5% of the clock insertion and of the path from the
+   pin, and read the boundary up to 0.314 ns optimistic. Each check arc is
+   now measured with the derates and the SDC's drivers, and the
+   clock-to-output tables hold the derated delays (integration notes, record
+   `runs/handoff-readback-clean-46b-derated.rst`).
+2. The SPEF goes with the physical netlist. Of the 1,007 drivers that
+   OpenSTA lists as unannotated on it, 2 are the supply ports and 1,005 drive
+   no wire (unread inputs, the tree's dummy loads, unused tie outputs, the
+   SRAMs' second read port and three clock delay buffers). The read-back now
+   sorts every listed driver and fails on one that drives a wire (it did on a
+   SPEF with one net taken out).
+3. The bench's first reset holds `rst_n` low for exactly 4 `clk` cycles and
+   `axi_rst_n` for 4 `axi_clk` cycles, both from the same instant, so
+   sign-off's gate-level runs from random starts test the minimum lengths.
+4. Generated documents and run records name the run and repository-relative
+   paths, and every script keeps its build folder under `build/`.
+5. `make handoff` puts the passing sign-off's reports and the own checks'
+   results in `reports/` beside the views, with an index that names the run,
+   the database and its SHA-256 and marks the estimates.
+6. `make signoff` signs off with `--release` against the recorded figures,
+   and fails unless the views read back within tolerance.
+
+**Release 1.0** was commit 7714b3e, with the flow files of run `clean-46b`
+(`runs/clean-46b.rst`; later flow commits were pulled into that run, its
+`make` was restarted twice, and it passed sign-off only in a second `signoff
+run` once a stale pending row was removed, run `signoff-clean-46b`). Every
+figure below names the run that made it. Timing is sign-off's, on its own
+extraction with 5% OCV and propagated clocks. The SRAM has a typical-only
+Liberty view, so paths through it, power and IR drop are estimates, and its
+setup and hold figures are extrapolated past its tables (see Exceptions).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,7 +69,7 @@ estimates, and its setup and hold figures are extrapolated past its tables
 | Hold | every corner, 0.05 ns uncertainty | WNS +0.067 ns at ff, +0.154 at tt, +0.399 at ss (both modes) | `signoff-clean-46b` |
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss in either mode at any corner | `signoff-clean-46b` |
 | Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench, CI, `signoff-clean-46b` |
-| Gate-level simulation | bench on synthesized and final netlists | 22 of 22 items | `signoff-clean-46b` |
+| Gate-level simulation | bench on synthesized and final netlists, from random starts through a minimum-length first reset | 22 of 22 items | `release-1.0.1-checks` (22 of 22 in `signoff-clean-46b` with 1.0's 12-cycle reset) |
 | Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-clean-46b` |
 | Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 42,993 synthesized; 53,530 placed, by class in `doc/plan.rst` | `grt-speed-d50`, `clean-46b` |
 | Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps; skew target 0.27 ns at ss | sign-off's clock checks pass (16 of 16); `clk` register arrivals spread 0.968 ns at ss, 0.532 at tt, 0.348 at ff, so the 0.27 ns target at ss is missed; `axi_clk` registers 0.14 ns before the `clk` register mean at ss, 0.11 before at ff; SRAM clock pins within 0.15 ns of it | `signoff-clean-46b`, `make clock-report` on `clean-46b` |
@@ -41,7 +80,7 @@ estimates, and its setup and hold figures are extrapolated past its tables
 | Power, IR drop (estimates) | 3% static drop | 115 mW (40 mW of it the SRAMs at 5 mW each); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
 | Coverage | 90% lines and branches | coverage group 3 of 3; 99.85% lines and 99.04% branches in `signoff-eco4`, with the same RTL and bench | `signoff-clean-46b`, `signoff-eco4` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 (one equivalent mutant not counted); survivors in Known weaknesses | `signoff-clean-46b`, `mutants-1` |
-| CI | ends at global placement, aim 20 minutes | `make test` passed in a fresh clone with an empty `HOME` in 20 minutes, on a machine shared with a sign-off run; floorplan check and early sign-off pass | `make test` on commit 77995e5 |
+| CI | ends at global placement, aim 20 minutes | `make test` passed in a fresh clone with an empty `HOME` in 17 minutes, on a machine shared with a sign-off run; floorplan check and early sign-off pass | `make test` on commits 2eb8a17 and 15e00a1 |
 
 ## Status
 
@@ -52,24 +91,26 @@ ECO stage on the router's saved database, in rounds of one session each,
 which repairs on its own extraction and routes only the nets that it
 changes; the CI flow ending at global placement with the floorplan check and
 the early sign-off; sign-off with the kit's density rules; `make signoff`
-from a clean clone with SIGNOFF PASS (run `signoff-clean-46b`); the hand-off
-views from that run: `make handoff` against the passing sign-off wrote the
-GDS, the abstract LEF, Liberty for ss, tt and ff, the logical and supply
-netlists, SPEF for each corner and a standalone SDC for each mode and corner,
-whose port delays and slacks equal the project's SDC's within 1 ps (six
-checks); each view's log names the database, its SHA-256 and commit 5fe1d04;
-the views were read back once (`runs/handoff-readback-clean-46b.rst`, whose
-boundary comparison fails, see Open); the
+from a clean clone with SIGNOFF PASS (run `signoff-clean-46b`), and with
+`--release` on the same layout rebuilt at 2eb8a17 (run
+`release-1.0.1-checks`); the hand-off views of that layout: GDS, abstract
+LEF, Liberty for ss, tt and ff with sign-off's derates, the logical and
+supply netlists, SPEF for each corner, a standalone SDC for each mode and
+corner whose port delays and slacks equal the project's SDC's within 1 ps,
+and the sign-off reports; each view's log names the database, its SHA-256
+and the commit; the views of `clean-46b` written again at 1c2399d read back
+within 1 ps of sign-off (`runs/handoff-readback-clean-46b-derated.rst`); the
 generated tables of `doc/integration.rst` come from `clean-46b` and
-`signoff-clean-46b`.
+`signoff-clean-46b`, whose layout `release-1.0.1` repeated byte for byte.
 
 Open: the designed tree misses its own skew target of 0.27 ns at ss (the
 `clk` register arrivals spread 0.968 ns on sign-off's extraction), though
 sign-off's clock, hold and port-budget checks pass; ECO rounds after the
 first estimate new nets from placement because of RSZ-0074, whose cause was
 not settled; the `scan_out` tie buffers are removed by the ECO stage's sweep
-rather than in the stitch script; the hand-off Liberty views read the
-boundary slacks up to 0.314 ns larger than sign-off (read-back record). The fill and final steps after `make eco`
+rather than in the stitch script; three clock delay buffers drive nothing
+(Known weaknesses); release 1.0.1 needs a plain `make signoff` run that
+passes, since the one made (`release-1.0.1`) stopped at its sign-off step. The fill and final steps after `make eco`
 were not repeated (`eco-repeat-46b` stopped once the ECO stage's databases
 matched).
 
@@ -135,8 +176,8 @@ apply.
   SDC sets (integration notes). One table cannot carry both the early and
   the late delay.
 - Three clock delay buffers of `flow/clock_balance.tcl` (`delaybuf_7_clk`,
-  `delaybuf_8_clk`, `delaybuf_17_clk`) drive nets with no load in the final
-  netlist. They time nothing and cost a little clock power; the SPEF
+  `delaybuf_8_clk`, `delaybuf_17_clk`) drive nets with no load from the
+  tree step on. They time nothing and cost a little clock power; the SPEF
   read-back found them among the drivers with no wire. Removing them changes
   the layout, so it was left for a later release.
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
