@@ -77,6 +77,7 @@ setup and hold figures are extrapolated past its tables (see Exceptions).
 | ECO | few instances, only changed nets routed, `make eco` repeats it | two rounds: 383 and 23 instances, 508 and 59 nets (33 clock leaves); setup -0.80 to +0.02 ns on its own extraction; `make eco` on the saved routed database gave byte-identical databases | `clean-46b`, `eco-repeat-46b` |
 | Routing and DRC | signals on met1 to met4, clean decks and density | 0 router violations, 0 antenna nets, no overflow at global route; DRC 3 of 3 with the kit's density rules | `clean-46b`, `signoff-clean-46b` |
 | LVS | clean | 10 of 10 items, SRAMs as black boxes | `signoff-clean-46b` |
+| Hand-off views | read back against sign-off within 10 ps | all 36 port groups within 1 ps, setup and hold, both modes, three corners; every SPEF driver of a wire annotated | `release-1.0.1-checks` (1.0's views: up to 0.314 ns optimistic) |
 | Power, IR drop (estimates) | 3% static drop | 115 mW (40 mW of it the SRAMs at 5 mW each); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
 | Coverage | 90% lines and branches | coverage group 3 of 3; 99.85% lines and 99.04% branches in `signoff-eco4`, with the same RTL and bench | `signoff-clean-46b`, `signoff-eco4` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 (one equivalent mutant not counted); survivors in Known weaknesses | `signoff-clean-46b`, `mutants-1` |
@@ -114,7 +115,7 @@ passes, since the one made (`release-1.0.1`) stopped at its sign-off step. The f
 were not repeated (`eco-repeat-46b` stopped once the ECO stage's databases
 matched).
 
-What was run for these figures: `clean-46b` (flow), `signoff-clean-46b`
+What was run for these figures: `clean-46b` (flow, repeated byte for byte by `release-1.0.1`), `signoff-clean-46b` and `release-1.0.1-checks`
 (every sign-off group, both modes, three corners), the own checks that
 `make signoff` runs after sign-off, `make handoff`, `make eco` (`eco-repeat-46b`, up to the ECO stage's result). The lock
 comparison ran from the project checkout (`signoff run --only lock`, 2 of 2).
