@@ -83,20 +83,50 @@ proc port_net {name} {
 }
 
 # scan_out is tied low in the rtl; the tie goes and the chain's last flop drives the port
+# synthesis put a buffer between each tie and its port, so every cell that drove only the
+# old net goes too, back to the tie; left in, the old net kept the port's name and the
+# netlist showed two drivers on each scan_out
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
+    set dead [list $old]
+    while {[llength $dead]} {
+      set old [lindex $dead 0]
+      set dead [lrange $dead 1 end]
+      set loads [llength [$old getBTerms]]
+      set drivers {}
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr loads
+        }
       }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      if {$loads} continue
       odb::dbNet_destroy $old
+      foreach inst $drivers {
+        set inputs {}
+        set used 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+          if {[$iterm isInputSignal]} {
+            lappend inputs [$iterm getNet]
+          } elseif {[$iterm isOutputSignal]} {
+            set used 1
+          }
+        }
+        if {$used} continue
+        set master [[$inst getMaster] getName]
+        if {![string match sky130_fd_sc_hd__conb_* $master] && ![string match sky130_fd_sc_hd__buf_* $master]} {
+          utl::error FLW 925 "$name was driven through [$inst getName] ($master), not a tie or buffer"
+        }
+        utl::info FLW 926 "$name: [$inst getName] ($master) removed with the tie"
+        odb::dbInst_destroy $inst
+        set dead [concat $dead $inputs]
+      }
     }
   }
   if {[llength [$net getBTerms]] == 0} {
