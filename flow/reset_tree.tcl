@@ -3,6 +3,8 @@
 # 0.32 pF, half the sdc's 1.0 ns, which leaves room for routed wire. A leaf takes 24 reset pins
 # (0.08 pF) and up to about 600 um of met1 (0.10 pF); an upper buffer takes 6 buffer inputs
 # (0.08 pF) and up to about 1300 um (0.23 pF).
+global reset_leaf_cell reset_leaf_fanout reset_leaf_span reset_upper_cell reset_upper_fanout \
+  reset_upper_span reset_max_levels
 set reset_leaf_cell sky130_fd_sc_hd__buf_8
 set reset_leaf_fanout 24
 set reset_leaf_span 300
