@@ -99,7 +99,67 @@ foreach clock [all_clocks] {
   }
 }
 
+# tree cells by clock, from the port through every cell that passes the clock on
+# a cell that drives nothing is a fault: it costs clock power and balances nothing that stays
+proc tree_cells {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] && ![string match *dlclkp* [$master getName]]} continue
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal]} {
+        set output $other
+      }
+    }
+    if {$output eq ""} continue
+    set loads 0
+    if {[$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [[$output getNet] getBTerms]]
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {$loads == 0} {
+      lappend ::tree_idle $name
+      continue
+    }
+    dict incr ::tree_masters [string map {sky130_fd_sc_hd__ {}} [$master getName]]
+    set ::tree_depth [expr {max($::tree_depth, $depth)}]
+    if {[string match *dlybuf* [$master getName]] || [string match *delay* $name]} {
+      incr ::tree_delay
+    }
+    tree_cells [$output getNet] [expr {$depth + 1}]
+  }
+}
+set idle {}
+foreach port {clk axi_clk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no $port pin on a net"
+  }
+  set ::tree_idle {}
+  set ::tree_masters [dict create]
+  set ::tree_depth 0
+  set ::tree_delay 0
+  tree_cells [$bterm getNet] 1
+  set count [tcl::mathop::+ 0 {*}[dict values $::tree_masters]]
+  puts $summary "tree_cells	$port	-	$count	-	-	-	-"
+  puts $summary "tree_depth	$port	-	$::tree_depth	-	-	-	-"
+  puts $summary "delay_cells	$port	-	$::tree_delay	-	-	-	-"
+  puts $summary "idle_cells	$port	-	[llength $::tree_idle]	-	-	-	-"
+  puts [format "%-10s tree cells %d, depth %d, delay cells %d, cells that drive nothing %d: %s" \
+    $port $count $::tree_depth $::tree_delay [llength $::tree_idle] [lsort -dictionary -stride 2 -index 0 [dict get $::tree_masters]]]
+  set idle [concat $idle $::tree_idle]
+}
 close $summary
+if {[llength $idle]} {
+  lappend errors "[llength $idle] clock tree cells drive nothing ([join [lrange [lsort $idle] 0 4] {, }][expr {[llength $idle] > 5 ? ", ..." : ""}])"
+}
 
 if {[llength $errors] > 0} {
   fail [join $errors {; }]
