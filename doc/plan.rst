@@ -736,9 +736,12 @@ There are eight chains: chains 0 to 6 hold the ``clk`` domain and chain 7 the
 Clock tree
 ----------
 
-Both clocks enter at the south gap. The tree is built around the stock tree
-builder in three steps, each in its own script, and every group is found by
-structure, so the scripts do not depend on the outline.
+Both clocks enter at the south gap, about 940 um below the middle of the
+register band. The ``clk`` tree serves 6,876 flops, the four RLS bank clock
+gates (``sdlclkp_1``, 456 to 480 flops each) and the eight SRAM ``clk0``
+pins. The ``axi_clk`` tree serves 112 flops at the north gap. Both are
+built in the tree step, and every group is found by structure, so the
+scripts do not depend on the outline.
 
 .. list-table::
    :header-rows: 1
@@ -747,26 +750,50 @@ structure, so the scripts do not depend on the outline.
    * - Step
      - What it does
    * - Before the tree (``flow/clock_gates.tcl``)
-     - Each of the four RLS bank clock gates (``sdlclkp``) is moved to the
-       centroid of the registers that it clocks and legalized, so that its
-       branch starts where its registers are.
+     - The reset trees are built (see below). Each clock gate is placed at
+       the centroid of its registers. The gates and the SRAM clock pins are
+       then taken off the ``clk`` net, and ``clk`` and the four gated nets
+       are named as the roots of one call of the stock builder.
    * - The tree
-     - The stock tree builder, with its own sink clustering and buffers.
-   * - After the tree (``flow/clock_balance.tcl``)
-     - A ``clkbuf_16`` root buffer is placed at each clock pin, so that the
-       long wire from the pin to the tree's first buffer is driven hard.
-       Chains of ``clkbuf_4`` (about 0.22 ns each at ss) are then put ahead
-       of every branch that arrives early: each clock gate against the mean
-       of the ungated ``clk`` registers, each leaf net more than 0.2 ns early
-       against the same mean, each SRAM ``clk0`` against the registers that
-       drive and capture its data, and the ``axi_clk`` tree against the
-       ``clk`` registers that exchange data with ``axi_clk`` registers.
+     - The stock builder puts up to 30 registers within 80 um under one
+       ``clkbuf_16`` leaf and builds a tree of ``clkbuf_16`` above the
+       leaves: six levels for the 5,004 ungated flops (seven to eight in
+       release 1.0, with clusters of ten) and two or three below each
+       gate. It adds no dummy loads.
+   * - Grafts (``flow/clock_balance.tcl``)
+     - A ``clkbuf_16`` root buffer is placed at each clock pin to drive the
+       trunk. Each gate is grafted onto the tree net whose arrival puts its
+       registers at the mean latency of the ungated registers, and each
+       SRAM ``clk0`` onto the net that puts it at the mean of the registers
+       that drive and capture its data. The three best nets by estimate are
+       tried and measured, since a graft also loads the net that takes it.
+   * - Trim (``flow/clock_trim.tcl``)
+     - The leaves and the level above them are sized down (``clkbuf_8``,
+       ``_4``, ``_2``), upper level first, until the latest register of
+       each subtree reaches the latest register of the clock. Output slew
+       is held to 0.25 ns at ss, about 0.13 ns at tt, because register clock
+       pins may see at most 150 ps at tt. The ``axi_clk`` tree is then
+       delayed to the ``clk`` registers that exchange data with it.
 
-The root buffer goes in after the tree because the tree builder builds
-nothing behind a buffer that stands before it. The ``axi_clk`` tree has 112
-sinks and would otherwise arrive about 3.6 ns before the ``clk`` registers
-at ss, which the two clocks, timed as synchronous, would pay for in hold
-cells on every crossing.
+The gates and SRAMs are grafted after the tree because the stock builder
+treats them as macros. Given them on the ``clk`` net, it builds them a
+separate tree and balances the two with chains of ``clkbuf_16`` (ten in
+series ahead of one SRAM in a trial on 1.0's placement). Grafted, they sit
+on the register tree at the depth that matches their registers, and no
+chain is needed for them. The gate branches are 1.7 to 2.0 ns deep at ss, so
+the gates land on the first and second levels of the tree.
+
+Only the ``axi_clk`` tree keeps a delay chain. It has no depth to match the
+``clk`` registers with, which arrive about 3.6 ns after its root at ss, and
+the two clocks are timed as synchronous. Its chain starts with
+``clkdlybuf4s50_2`` cells (about 0.83 ns each at ss) and ends with
+``clkbuf_4`` (about 0.22 ns), so that it holds a few cells instead of the
+15 ``clkbuf_4`` of release 1.0.
+
+The clock nets above the leaves are routed on met3 and met4. The platform
+sets that range at the floorplan only, and the router does not keep it, so
+``flow/groute.tcl`` sets it again. In release 1.0 the trunk net of the tree
+ran 740 um of its 1,637 um on met1 and met2, with 1.7 kOhm from end to end.
 
 The skew target follows from the hold budget of a scan link, a flop's Q
 wired to the next flop's SCD. At ff, ``sdfxtp_1`` has a clock-to-Q delay of
@@ -777,7 +804,48 @@ flow's 0.05 ns hold margin leaves 0.11 ns. Latency is about 2.5 times longer
 at ss than at ff, so the target is 0.27 ns of ``clk`` register skew at ss.
 The budget leaves out the derate on the unshared part of two clock paths.
 ``make clock-report`` gives the latency and skew of each group at every
-corner.
+corner, counts the tree cells, the depth and the delay cells of each clock,
+and fails on a tree cell that drives nothing. ``make clock-power`` splits
+the clock network's power at tt by part.
+
+Reset distribution
+------------------
+
+Each reset synchronizer ends in an inverting mux (``mux2i_4``) that selects
+the reset pin in test mode. The core synchronizer reaches 1,375 asynchronous
+clears and 117 other loads, and the AXI synchronizer 43 clears and 37 other
+loads. Repair buffered each mux output as one net, up to 22 buffers in
+series and 7.6 ns at ss to the last clear pin. ``flow/reset_tree.tcl``
+replaces those buffers before the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Rule
+   * - Leaves
+     - ``buf_8``, at most 24 pins of one unit within 300 um of half
+       perimeter, at the centroid of its pins
+   * - Upper levels
+     - ``buf_16``, at most 6 buffers within 900 um, at their centroid
+   * - Top
+     - One ``inv_8`` beside the mux drives at most four nodes of the
+       active-low tree; the mux drives the inverter and one node
+   * - Limits
+     - At most four levels; every tree pin within the SDC's slew and
+       capacitance limits, or the step stops
+
+At ss, ``buf_8`` reaches 0.5 ns of output slew at 0.20 pF and ``buf_16`` at
+0.32 pF, half the SDC's 1.0 ns limit. A leaf carries 24 clear pins (0.08 pF)
+and up to about 600 um of wire, and an upper buffer six buffer inputs and
+up to about 1,300 um. The mux is the weak point: ``mux2i_4`` is the largest
+inverting mux in the library and reaches 0.5 ns at 0.033 pF, so it drives
+the inverter and one buffer only. The tree nets are kept from later repair.
+
+The core tree has four levels (114 leaves, 32, 8 and 2 buffers) and reaches
+its clear pins 1.76 to 2.25 ns after the mux at ss on placement parasitics.
+The AXI tree has one level of three buffers.
 
 Timing budgets
 --------------

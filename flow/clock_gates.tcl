@@ -45,7 +45,7 @@ check_placement
 # matches their registers. Left on the net, the stock builder gives them a tree of their own
 # behind chains of delay buffers. The gated nets are named as roots in the same call, since a
 # second call in one session fails its characterization (CTS-0065).
-set roots clk
+set roots {clk axi_clk}
 foreach gate $gates {
   lappend roots [[[$gate findITerm GCLK] getNet] getName]
 }
