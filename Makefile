@@ -258,10 +258,19 @@ picture:
 
 # own checks of the final database; SPEF as a path with {corner} for the corner name
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
-.PHONY: clock-report clock-slew scan-shift own-checks-bad-final
+.PHONY: clock-report clock-power clock-slew scan-shift own-checks-bad-final
 
 clock-report:
 	bash scripts/clock_report.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock '$(CHECK_SPEF)'
+
+# clock network power at tt by part, data quiet and gates open
+clock-power:
+	mkdir -p $(BUILD)/checks/clock_power
+	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SDC=constraints/irc_combiner.sdc CLOCK_OUT=$(BUILD)/checks/clock_power \
+	  CLOCK_SPEF='$(subst {corner},tt_025C_1v80,$(CHECK_SPEF))' \
+	  openroad -no_init -exit -threads 4 scripts/clock_power.tcl >$(BUILD)/checks/clock_power/clock_power.log 2>&1; \
+	  status=$$?; sed -n '/^clock power at tt/,$$p;/^FAIL/p' $(BUILD)/checks/clock_power/clock_power.log; \
+	  grep -q '^PASS clock_power' $(BUILD)/checks/clock_power/clock_power.log && [ $$status -eq 0 ]
 
 clock-slew:
 	VIEWS_DIR=$(VIEWS_DIR) bash scripts/clock_slew.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock_slew '$(CHECK_SPEF)'

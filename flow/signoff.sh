@@ -42,6 +42,7 @@ else
   spef="$build/handoff/irc_combiner_{corner}.spef"
 fi
 step clock_report $make --no-print-directory clock-report "CHECK_SPEF=$spef"
+step clock_power $make --no-print-directory clock-power "CHECK_SPEF=$spef"
 step clock_slew $make --no-print-directory clock-slew "CHECK_SPEF=$spef"
 step sram_slew $make --no-print-directory sram-slew "CHECK_SPEF=$spef"
 step cell_classes $make --no-print-directory cell-classes
