@@ -274,3 +274,97 @@ cases.
      - Minor
      - Corrected to 858.3 um, 2.14 mm2 and 4,156,406 um2.
      - The section.
+
+Clock and reset review
+----------------------
+
+The clock tree and reset distribution sections were rewritten for release
+1.1 and reviewed against the requirements and the scripts that build them.
+The tree-step figures in the rows come from trials on release 1.0's placed
+database with placement parasitics (record ``runs/clock-trials-1.1.rst``).
+Rows covered by a full run name run ``clock-f1``; no release run of these
+sections has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The trim held leaf output slew to 0.25 ns at ss, taken as 0.13 ns at
+       tt. The library's tt to ss slew ratio for the clock buffers is 0.63 to
+       0.66, so a leaf at the limit read about 0.16 ns at tt before any
+       routed wire, over the 150 ps that sign-off allows at register clock
+       pins.
+     - Serious
+     - The limit is 0.19 ns at ss (about 0.125 ns at tt), checked at every
+       pin that the leaf drives, SRAM clock pins included. The level above
+       the leaves is held to 0.30 ns at its output.
+     - ``make clock-slew`` at tt and sign-off's clock check on run
+       ``clock-f1``.
+   * - SRAM clock pins were grafted onto leaves up to 605 um away, two of
+       them onto one leaf, since the ranking counted distance at 0.2 ns/mm.
+       The stub slows the leaf's own registers and adds slew at their pins.
+     - Serious
+     - Distance counts 0.8 ns/mm more in the ranking, and a net that carries
+       an SRAM takes no second one.
+     - The graft lines of the tree step on run ``clock-f1``, ``make
+       clock-slew``.
+   * - The skew target took a ss to ff ratio of 2.5 and the CTS repair's
+       0.05 ns hold margin. The clock buffers scale 2.2 to 2.5, the repair
+       after global routing keeps 0.10 ns, and the derate on unshared clock
+       paths (about 0.14 ns at ff for links that split near the root) is left
+       out, so a scan link holds without a hold cell only to about 0.13 ns
+       of skew at ss.
+     - Moderate
+     - The target stays at 0.27 ns at ss. Links between 0.13 and 0.27 ns of
+       skew take hold cells, which the repair inserts and the record counts.
+     - Hold cell count and ``make clock-report`` on run ``clock-f1``.
+   * - Sizing down can only delay a subtree, so the early tail of the tree
+       stays where the builder left it (2.97 to 3.06 ns against a mean of
+       3.58 ns at ss in the trials).
+     - Moderate
+     - None in this pass: the trim moves the body of the distribution (1%
+       to 99% of registers from 0.435 to 0.411 ns at the tree step) but not
+       its tail. The skew target is listed as missed with its figure.
+     - ``make clock-report`` on run ``clock-f1``.
+   * - The ``axi_clk`` chain is matched at ss only. Its delay cells scale
+       2.67 from ss to ff against about 2.5 for the ``clk`` tree, so it runs
+       early at ff. It could also overshoot, since a chain only grows.
+     - Moderate
+     - The coarse cells stop short of the target by up to one cell, and
+       ``clkbuf_4`` finish it. The crossings keep their 0.30 ns of hold
+       uncertainty, and the flow repairs hold on them.
+     - ``make clock-report`` at ss and ff and sign-off hold on run
+       ``clock-f1``.
+   * - The reset tree finds its driver as the one mux behind each
+       synchronizer. A synthesis that merges or duplicates that mux leaves
+       none or two.
+     - Minor
+     - The tree step stops with an error (FLW 951) rather than building a
+       wrong tree, so the case cannot pass unseen.
+     - The tree step of every run.
+   * - The reset trees are built before the clock tree and kept from later
+       repair. Their slew is checked on placement parasitics only (0.64 to
+       0.75 ns at the mux and inverter), and recovery and removal are
+       quoted with ideal clocks.
+     - Moderate
+     - Open. Sign-off's slew and capacitance check and its recovery and
+       removal items judge the routed trees; a miss there needs the tree
+       nets opened to sizing.
+     - Sign-off on run ``clock-f1``.
+   * - The clock gates arrive 1.7 to 2.0 ns before their registers, which
+       the enable paths from ungated registers lose, and ``sdlclkp_1`` is
+       weak after moving up to 512 um.
+     - Minor
+     - The gate drives the root buffer of its own branch beside it. The
+       enable paths are judged by sign-off's gating checks.
+     - Sign-off gating slack on run ``clock-f1``.
+   * - With ``test_mode`` at 1 the path from ``rst_n`` through the mux and
+       the tree is timed in no mode.
+     - Minor
+     - The integration notes ask for the reset pins to be released in test
+       mode only with both clocks stopped.
+     - ``doc/integration.rst``, resets.

@@ -217,7 +217,8 @@ software should configure ``LAMBDA`` and ``TSC`` and, where the timeslot count
 must match the TDMA frame, write ``TS_LOAD`` before the first strobe. The
 timeslot that this strobe starts is received whole and processed at the
 following strobe. With ``test_mode`` at 1 the synchronizer outputs follow the
-reset pins directly.
+reset pins directly. That path is timed in neither mode, so in test mode a
+reset pin must be released only while both clocks are stopped.
 
 Power
 -----

@@ -800,9 +800,13 @@ wired to the next flop's SCD. At ff, ``sdfxtp_1`` has a clock-to-Q delay of
 0.167 ns and an SCD hold of at most -0.051 ns. With the 0.95 early derate and
 the 0.05 ns hold uncertainty, such a link holds without a hold cell against a
 capture clock up to 0.95 x 0.167 + 0.051 - 0.05 = 0.160 ns late, and the
-flow's 0.05 ns hold margin leaves 0.11 ns. Latency is about 2.5 times longer
-at ss than at ff, so the target is 0.27 ns of ``clk`` register skew at ss.
-The budget leaves out the derate on the unshared part of two clock paths.
+0.05 ns hold margin of the repair after the tree leaves 0.11 ns. Latency is
+about 2.5 times longer at ss than at ff, so the target is 0.27 ns of ``clk``
+register skew at ss. The budget is optimistic in three ways: the clock
+buffers scale 2.2 to 2.5 from ss to ff, the repair after global routing keeps
+0.10 ns, and the derate on the unshared part of two clock paths is left out.
+With those, a link holds without a hold cell only to about 0.13 ns of skew
+at ss, and links between that and the target take hold cells.
 ``make clock-report`` gives the latency and skew of each group at every
 corner, counts the tree cells, the depth and the delay cells of each clock,
 and fails on a tree cell that drives nothing. ``make clock-power`` splits

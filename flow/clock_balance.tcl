@@ -104,14 +104,16 @@ proc driver_arrival {net} {
 
 # a pin goes on the tree net that leaves its sinks closest to the target
 # candidates are ranked on the driver's arrival plus 0.3 ns/mm of wire, about a met3 wire at
-# ss, and the best three are tried on the tree and measured, since a graft also slows the
-# net that takes it
+# ss, with 0.8 ns/mm more as a penalty, since a long stub slows the net's own registers and
+# adds slew at their clock pins; the best three are tried on the tree and measured. A net
+# that already carries an sram takes no second one.
 proc graft {iterm sinks nets target_proc offset} {
   set ranked {}
   foreach candidate [near_nets $iterm $nets 800] {
     lassign $candidate net distance
+    if {[dict exists $::macro_nets $net]} continue
     set estimate [expr {[driver_arrival $net] + 0.0003 * $distance + $offset}]
-    lappend ranked [list $net [expr {abs($estimate - [$target_proc]) + 0.0002 * $distance}] $distance]
+    lappend ranked [list $net [expr {abs($estimate - [$target_proc]) + 0.0008 * $distance}] $distance]
   }
   if {![llength $ranked]} {
     utl::error FLW 940 "no clock tree net within 800 um of [[$iterm getInst] getName]"
@@ -152,6 +154,8 @@ proc ungated_mean {} {
 }
 puts [format "ungated clk registers: %d, mean latency %.3f ns" [llength $::ungated] [ungated_mean]]
 set nets [tree_nets [[$root(clk) findITerm X] getNet]]
+
+set ::macro_nets [dict create]
 
 # clock gates at the depth of their registers
 # the branch behind a gate is measured with the gate on the root net first
@@ -208,6 +212,7 @@ foreach graft $::clock_grafts {
     utl::error FLW 936 "no clk register exchanges data with [$inst getName]"
   }
   lassign [graft $clock [list [sta_pin $clock]] $nets exchange_mean 0.0] net error distance
+  dict set ::macro_nets $net 1
   puts [format "sram %s: on %s %.0f um away, clk0 %+.3f ns from its registers" \
     [$inst getName] [$net getName] $distance $error]
   incr macros

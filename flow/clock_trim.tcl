@@ -44,8 +44,10 @@ proc delay_branch {name loads sinks target cell} {
 }
 
 # the last two levels of the tree sized down, upper first, until each subtree's latest register
-# reaches the latest one of the clock; a smaller buffer adds delay without adding a cell. Output
-# slew is held to 0.25 ns at ss, about 0.13 ns at tt, since sign-off allows 150 ps at tt.
+# reaches the latest one of the clock; a smaller buffer adds delay without adding a cell. A
+# leaf's slew at its clock pins is held to 0.19 ns at ss, about 0.125 ns at tt (the library's
+# tt to ss ratio is 0.63 to 0.66), since sign-off allows 150 ps at tt and routing adds some;
+# the level above is held to 0.30 ns at its output.
 proc subtree {iterm} {
   set inst [$iterm getInst]
   set output [$inst findITerm X]
@@ -129,6 +131,15 @@ foreach level {2 1} {
     lassign [dict get $snapshot $inst] start base
     set input [sta_pin [$inst findITerm A]]
     set output [sta_pin [$inst findITerm X]]
+    set watched [list $output]
+    if {$height == 1} {
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend watched [sta_pin $load]
+        }
+      }
+    }
+    set limit [expr {$height == 1 ? 0.19 : 0.30}]
     set master [[$inst getMaster] getName]
     set kept $master
     set index [lsearch $sizes $master]
@@ -136,7 +147,7 @@ foreach level {2 1} {
       incr index
       replace_cell [$inst getName] [lindex $sizes $index]
       set late [expr {$start + [latest $group] - [get_property $input arrival_max_rise] - $base}]
-      if {[slowest [concat $output [expr {$height == 1 ? $group : {}}]]] > 0.25 || $late > $before - 0.02} break
+      if {[slowest $watched] > $limit || $late > $before - 0.02} break
       set kept [lindex $sizes $index]
       if {$late > $before - 0.06} break
     }
@@ -197,9 +208,10 @@ foreach iterm [[[$root(axi_clk) findITerm X] getNet] getITerms] {
 }
 puts [format "clk registers that exchange data with axi_clk: %d" [llength $exchange]]
 # the axi_clk tree has 112 registers and no depth to match the clk tree with, so it takes a
-# chain: clock delay cells of about 0.83 ns at ss first, then clkbuf_4 of about 0.22 ns
+# chain: clock delay cells of about 0.86 ns at ss first, short of the target by up to one of
+# them, then clkbuf_4 of about 0.21 ns
 set target [mean_latency $exchange]
-set coarse [delay_branch axi_clk $loads $axi [expr {$target - 0.3}] sky130_fd_sc_hd__clkdlybuf4s50_2]
+set coarse [delay_branch axi_clk $loads $axi [expr {$target - 0.45}] sky130_fd_sc_hd__clkdlybuf4s50_2]
 set fine [delay_branch axi_clk $loads $axi $target sky130_fd_sc_hd__clkbuf_4]
 
 detailed_placement
