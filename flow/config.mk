@@ -65,6 +65,7 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 # (root buffers, gated branches, srams, axi_clk) before timing repair
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gates.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
+export CLOCK_LEAVES_TCL = $(PROJECT_DIR)/flow/clock_leaves.tcl
 export CLOCK_TRIM_TCL = $(PROJECT_DIR)/flow/clock_trim.tcl
 
 # clock tree
