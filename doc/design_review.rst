@@ -326,9 +326,10 @@ sections has been made yet.
        stays where the builder left it (2.97 to 3.06 ns against a mean of
        3.58 ns at ss in the trials).
      - Moderate
-     - None in this pass: the trim moves the body of the distribution (1%
-       to 99% of registers from 0.435 to 0.411 ns at the tree step) but not
-       its tail. The skew target is listed as missed with its figure.
+     - The early tail was six registers that the builder hung on branching
+       buffers; they move to the nearest leaf (0.770 to 0.534 ns at the tree
+       step). The rest of the spread is in the builder's upper levels, and
+       the skew target is listed as missed with its figure.
      - ``make clock-report`` on run ``clock-f1``.
    * - The ``axi_clk`` chain is matched at ss only. Its delay cells scale
        2.67 from ss to ff against about 2.5 for the ``clk`` tree, so it runs

@@ -767,6 +767,10 @@ scripts do not depend on the outline.
        SRAM ``clk0`` onto the net that puts it at the mean of the registers
        that drive and capture its data. The three best nets by estimate are
        tried and measured, since a graft also loads the net that takes it.
+   * - Leaves (``flow/clock_leaves.tcl``)
+     - A register that the builder hung on a branching buffer moves to the
+       nearest leaf of the same clock, since it would arrive a leaf delay
+       before the others.
    * - Trim (``flow/clock_trim.tcl``)
      - The leaves and the level above them are sized down (``clkbuf_8``,
        ``_4``, ``_2``), upper level first, until the latest register of

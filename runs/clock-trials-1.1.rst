@@ -50,6 +50,18 @@ flow's. No trial was routed in detail.
        (the committed rule)
      - 2.982 / 3.573 / 3.752 (0.770)
      - not run
+   * - ``clock-leaves1``
+     - ``clock-t7``, registers moved from late leaves to early leaves
+       within 100 um (``scripts/tree_trial/leaf_exchange.tcl``), then the
+       trim
+     - 2.982 / 3.569 / 3.750 (0.767)
+     - not run
+   * - ``clock-leaves2``
+     - ``clock-t7``, the six registers on branching buffers moved to the
+       nearest leaf (``flow/clock_leaves.tcl``), then the trim (the
+       committed tree step)
+     - 3.218 / 3.575 / 3.752 (0.534)
+     - not run
 
 What the stock builder does
 ---------------------------
@@ -75,6 +87,14 @@ The leaves hold 1 to 30 registers (17.8 on average), and their delay follows
 their load, 0.32 ns at 2 registers and 0.47 ns at 30. More than half of the
 spread at the registers come from the last two levels.
 
+The earliest registers were not on leaves at all. The builder hangs a few
+registers on branching buffers (six here, three of them under a clock gate),
+which reach them one leaf delay before the leaves below. Moving those six to
+the nearest leaf raised the minimum from 3.008 to 3.218 ns (``clock-leaves2``).
+Moving registers between leaves by load (``clock-leaves1``, 191 moved) did
+not help, because the late leaves sit together under late branches, with no
+early leaf within 100 um.
+
 The trim moves the body of the distribution (1% to 99% of registers within
 0.435 ns before and 0.411 ns after ``clock-trim2``) but not its ends. The
 leaves that end early carry heavy loads, which the slew limit keeps on
@@ -90,9 +110,12 @@ What was learned
   and shortens the mean latency at the tree step from 4.51 to 3.58 ns, with
   430 ``clk`` tree cells against 856 and 604 dummy loads in release 1.0.
 * The stock builder balances its tree on wire length, not on delay, so its
-  levels differ by up to 0.19 ns and its leaves by up to 0.26 ns at ss. The
-  0.27 ns target needs a scripted leaf level with equal loads, or the
-  builder's levels matched by delay, and is missed by these trials.
+  levels differ by up to 0.19 ns and its leaves by up to 0.26 ns at ss. Three
+  attempts on top of it (grafts measured on the tree, sizing the last two
+  levels down, registers moved to and between leaves) reach 0.534 ns at this
+  step. The 0.27 ns target needs the upper levels built to equal delay, by a
+  scripted tree or by the builder's levels matched branch by branch, and is
+  missed by these trials.
 * Global routing held to met3 and met4 for the upper clock nets kept
   ``clock-t0``'s spread within 0.1 ns of its placement estimate.
 
