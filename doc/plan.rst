@@ -775,9 +775,11 @@ scripts do not depend on the outline.
      - The leaves and the level above them are sized down (``clkbuf_8``,
        ``_4``, ``_2``), upper level first, until the latest register of
        each subtree reaches the latest register of the clock. Output slew
-       is held to 0.25 ns at ss, about 0.13 ns at tt, because register clock
-       pins may see at most 150 ps at tt. The ``axi_clk`` tree is then
-       delayed to the ``clk`` registers that exchange data with it.
+       is held to 0.19 ns at ss at every pin that a leaf drives, about 0.125 ns
+       at tt by the library's ratio of 0.63 to 0.66, because register clock
+       pins may see at most 150 ps at tt. The level above is held to 0.30
+       ns. The ``axi_clk`` tree is then delayed to the ``clk`` registers
+       that exchange data with it.
 
 The gates and SRAMs are grafted after the tree because the stock builder
 treats them as macros. Given them on the ``clk`` net, it builds them a
