@@ -291,6 +291,11 @@ own-checks-bad-final:
 	! CLOCK_MODES=unclocked:tests/cases/clock_report_bad/unclocked.sdc \
 	  bash scripts/clock_report.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock_bad > $(BUILD)/clock_report_bad.log 2>&1
 	grep -q '^FAIL clock_report unclocked ss_100C_1v60: clk reaches no flop' $(BUILD)/clock_report_bad.log
+	IDLE_DB=$(RESULTS)/6_final.odb IDLE_OUT=$(BUILD)/checks/clock_idle_bad.odb \
+	  openroad -no_init -exit tests/cases/clock_report_bad/idle_cell.tcl > $(BUILD)/clock_idle_bad.log 2>&1
+	! CLOCK_MODES=func:constraints/irc_combiner.sdc \
+	  bash scripts/clock_report.sh $(BUILD)/checks/clock_idle_bad.odb $(BUILD)/checks/clock_idle_bad >> $(BUILD)/clock_idle_bad.log 2>&1
+	grep -q '^FAIL clock_report func ss_100C_1v60: 1 clock tree cells drive nothing (idle_clock_buffer)' $(BUILD)/clock_idle_bad.log
 	! VIEWS_DIR=$(VIEWS_DIR) CLOCK_MODES=tight:tests/cases/clock_slew_bad/tight.sdc CLOCK_CORNERS=ss_100C_1v60 \
 	  bash scripts/clock_slew.sh $(RESULTS)/6_final.odb $(BUILD)/checks/clock_slew_bad $(RESULTS)/6_final.spef > $(BUILD)/clock_slew_bad.log 2>&1
 	grep -q '^FAIL clock_slew tight ss_100C_1v60: .* [1-9][0-9]* over$$' $(BUILD)/clock_slew_bad.log

@@ -336,12 +336,13 @@ foreach entry $tree_buffers {
   set moved [expr {max($moved, hypot(double($lx) / $dbu - $x, double($ly) / $dbu - $y))}]
 }
 
-# keep later repair off the trees
+# tree nets for the checks below
+# They are not made dont_touch: antenna repair at global routing must put diodes on them
+# (ODB-0373 on rst_n_core otherwise), and a tree within its limits gives repair nothing to do.
 set tree_nets $tree_roots
 foreach entry $tree_buffers {
   lappend tree_nets [[[sta::sta_to_db_inst [lindex $entry 0]] findITerm X] getNet]
 }
-set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
 
 # slew and capacitance on the trees
 set tree_pins [dict create]
@@ -417,5 +418,5 @@ foreach tag [dict keys $tree_async] {
   }
   puts $line
 }
-puts [format "reset trees: %d buffers, %d nets dont_touch, max slew %.3f ns, buffers moved up to %.1f um in legalizing, %.1f s" \
+puts [format "reset trees: %d buffers, %d nets, max slew %.3f ns, buffers moved up to %.1f um in legalizing, %.1f s" \
   [llength $tree_buffers] [llength $tree_nets] $slew $moved [expr {([clock milliseconds] - $reset_start) / 1000.0}]]
