@@ -347,14 +347,15 @@ sections has been made yet.
      - The tree step stops with an error (FLW 951) rather than building a
        wrong tree, so the case cannot pass unseen.
      - The tree step of every run.
-   * - The reset trees are built before the clock tree and kept from later
+   * - The reset trees were built before the clock tree and kept from later
        repair. Their slew is checked on placement parasitics only (0.64 to
        0.75 ns at the mux and inverter), and recovery and removal are
-       quoted with ideal clocks.
+       quoted with ideal clocks. Kept from repair, they also stopped the
+       antenna repair of global routing (ODB-0373 on ``rst_n_core``).
      - Moderate
-     - Open. Sign-off's slew and capacitance check and its recovery and
-       removal items judge the routed trees; a miss there needs the tree
-       nets opened to sizing.
+     - The tree nets stay open to repair, so antenna diodes and any slew
+       repair reach them. Sign-off's slew and capacitance check and its
+       recovery and removal items judge the routed trees.
      - Sign-off on run ``clock-f1``.
    * - The clock gates arrive 1.7 to 2.0 ns before their registers, which
        the enable paths from ungated registers lose, and ``sdlclkp_1`` is

@@ -851,7 +851,9 @@ At ss, ``buf_8`` reaches 0.5 ns of output slew at 0.20 pF and ``buf_16`` at
 and up to about 600 um of wire, and an upper buffer six buffer inputs and
 up to about 1,300 um. The mux is the weak point: ``mux2i_4`` is the largest
 inverting mux in the library and reaches 0.5 ns at 0.033 pF, so it drives
-the inverter and one buffer only. The tree nets are kept from later repair.
+the inverter and one buffer only. The tree nets stay open to later repair,
+since the antenna repair at global routing must put diodes on them, and a
+tree within its limits gives repair nothing else to do.
 
 The core tree has four levels (114 leaves, 32, 8 and 2 buffers) and reaches
 its clear pins 1.76 to 2.25 ns after the mux at ss on placement parasitics.
