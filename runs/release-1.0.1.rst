@@ -1,5 +1,77 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit c24e427, made by run ``release-1.0.1b`` below. The
+two runs after it record the first attempt at 2eb8a17, which stopped at its
+sign-off step, and the checks that were then run on its results.
+
+release-1.0.1b: make signoff of commit c24e427
+-----------------------------------------------
+
+``make signoff RUN=release-1.0.1b`` in a fresh clone of commit c24e427, with
+an empty ``HOME``, on 8 threads with the ECO stage on 14, started once at
+02:03 and never restarted. The machine also ran tree-step trials and a
+trial flow beside it, on up to 8 more threads. It ended after 3 h 51 min::
+
+   PASS signoff: every step
+   real    230m33.586s
+
+The flow took 2 h 35 min (resize 30:22, tree 5:41, global route 19:38,
+detailed route 52:19, ECO about 36 minutes, fill and final report 4:05).
+Every stage's database has the SHA-1 of ``release-1.0.1``'s in the flow's
+log but the global route's (``5_1_grt``, ``0bcec9c9...`` against
+``216b8ed2...``), whose routed successor is equal again, and the final views
+equal release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``release-1.0.1b``
+     - ``clean-46b`` (release 1.0)
+   * - ``6_final.odb`` SHA-256
+     - ``afc749c8ebafe5853c8a211c7d9f2a355e16181828f64c14e44e94731d1d7dd3``
+     - the same
+   * - ``6_final.gds``
+     - equal to 1.0's in KLayout's LayoutDiff (393 cells); SHA-256
+       ``3802a7fa...``, the files differing only in the dates of the header
+     - SHA-256 ``1bd6ddad...``
+
+Sign-off with ``--release`` took 39 minutes, DRC the longest group (36
+minutes)::
+
+   SIGNOFF PASS irc_combiner: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal 1.0's: setup +0.016 ns at ss (``func``), hold +0.067 ns at
+ff, 53,530 placed cells, 115.2 mW of which 24.0 mW in the clock and 0.29% IR
+drop (estimates), clock slew 149.5 ps at tt; its ``record`` check passed 16
+of 16. Lock is not applicable in a clone with no locked copy beside it;
+``signoff run --only lock`` from the project checkout passed (3 of 3). The
+own checks, the views, their reports and the read-back then took 40
+minutes, and every step passed::
+
+   PASS final
+   PASS signoff
+   PASS check-floorplan
+   PASS xcheck
+   PASS scan_shift
+   PASS clock_report
+   PASS clock_slew
+   PASS sram_slew
+   PASS cell_classes
+   PASS own-checks-bad-final
+   PASS handoff
+   PASS handoff-lib-bad
+   PASS handoff-reports-bad
+   PASS handoff-readback
+   PASS signoff: every step
+
+The read-back (``runs/handoff-readback-release-1.0.1b.rst``) found all 36
+port groups within 1 ps of sign-off; its record equals that of
+``release-1.0.1-checks`` apart from the commit and the GDS's SHA-256.
+
 release-1.0.1: make signoff of commit 2eb8a17
-=============================================
+---------------------------------------------
 
 ``make signoff RUN=release-1.0.1`` in a fresh clone of commit 2eb8a17, with
 an empty ``HOME``, on 8 threads with the ECO stage on 14, started once and

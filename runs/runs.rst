@@ -249,3 +249,33 @@ instances after placement, taps excluded.
      - DRC 3 of 3, LVS 10 of 10
      - 562,696
      - 
+   * - ``release-1.0.1b``
+     - ``make signoff`` of commit c24e427 in a fresh clone, started once: release 1.0.1
+     - GDS, ``signoff run --release``: SIGNOFF PASS, own checks, views, read-back
+     - +0.016 at ss
+     - 0
+     - +0.067 at ff
+     - 0
+     - DRC 3 of 3, LVS 10 of 10; final database byte-identical to 1.0's
+     - 562,696
+     - 42,993 synthesized, 53,530 final
+   * - ``clock-trials-1.1``
+     - tree step of the 1.1 scripts on 1.0's placement, eleven trials
+     - tree step, some to global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clk`` spread 0.534 ns at the tree step at best
+   * - ``clock-f1``
+     - ``make final`` at 32526b7 from 1.0's placement, 8 threads
+     - see its record
+     - -0.227 at global route, before its repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -9,25 +9,24 @@ trellis. It is one flat hard block on sky130hd at 80 MHz.
 
 ![routed layout, macros in two rows around the logic band](doc/layout.png)
 
-**Release 1.0.1** is not made yet. Run `release-1.0.1` (record
-`runs/release-1.0.1.rst`), `make signoff RUN=release-1.0.1` at commit
-2eb8a17, started once in a fresh clone with an empty `HOME` and never
-restarted, rebuilt every stage in 2 h 10 min on 8 threads with the ECO stage
-on 14. Its final database has the SHA-256 of release 1.0's (`afc749c8...`),
-and its GDS equals 1.0's apart from the header dates (KLayout's LayoutDiff).
-Its sign-off step stopped at once with SIGNOFF ERROR, because `make signoff`
-passed `--record` together with `--release`, which `signoff` refuses, and
-every later step failed for want of that sign-off. Commit 15e00a1 drops
-`--record` and adds `make signoff-checks`, which ran every step after the
-flow on that run's results (run `release-1.0.1-checks`): `signoff run
---release` ended in SIGNOFF PASS (29 groups; lock, frozen, rebuilt, levels
-and faults not applicable, and the lock group passed from the project
-checkout) with 1.0's figures, and every own check passed. It wrote the views and their reports, and the views read back within 1 ps of sign-off at all 36 port groups (record `runs/handoff-readback-release-1.0.1.rst`); the step ended with "PASS signoff: every step" after 73 minutes. A plain
-`make signoff` of a commit at or after 15e00a1 is still needed to make the
-release. Until then the layout and every figure in the table below are
-release 1.0's.
+**Release 1.0.1** is commit c24e427 (tag `release-1.0.1`), made by run
+`release-1.0.1b` (record `runs/release-1.0.1.rst`): `make signoff
+RUN=release-1.0.1b` in a fresh clone with an empty `HOME`, on 8 threads with
+the ECO stage on 14, started once and never restarted. It rebuilt every
+stage, and its final database has the SHA-256 of release 1.0's
+(`afc749c8ebafe5853c8a211c7d9f2a355e16181828f64c14e44e94731d1d7dd3`); its GDS
+equals 1.0's apart from the header dates (KLayout's LayoutDiff). Sign-off
+ended in `SIGNOFF PASS irc_combiner: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults` with `--release`, with 1.0's figures, and
+`signoff run --only lock` from the project checkout passed. Every own check
+passed, the views and their reports were written, and the views read back
+within 1 ps of sign-off at all 36 port groups (record
+`runs/handoff-readback-release-1.0.1b.rst`). The whole run took 3 h 51 min,
+the flow 2 h 35 min of it.
+The layout and every figure in the table below are release 1.0's and
+1.0.1's alike.
 
-What changed on main since 1.0, for release 1.0.1:
+What changed from 1.0 to 1.0.1:
 
 1. The Liberty views carry sign-off's on-chip variation. OpenSTA's
    `write_timing_model` sets the SDC's derates aside, so 1.0's setup and
@@ -52,6 +51,44 @@ What changed on main since 1.0, for release 1.0.1:
    the database and its SHA-256 and marks the estimates.
 6. `make signoff` signs off with `--release` against the recorded figures,
    and fails unless the views read back within tolerance.
+
+**Release 1.1 is not made.** Main has moved on from 1.0.1 toward it, with
+the clock and reset distribution rebuilt on the same RTL, outline, pins,
+macros and limits, so `make final` on main no longer repeats 1.0.1's
+layout. Its figures so far come from trial run `clock-f1` (record
+`runs/clock-f1.rst`, commit 32526b7, started from 1.0's placement) and the
+tree-step trials of `runs/clock-trials-1.1.rst`; none is signed off. The
+changes:
+
+1. The `clk` tree is built for the registers alone, and the four clock gates
+   and eight SRAM clock pins are grafted onto the tree net whose arrival
+   matches their registers, so no delay chain is left on `clk` (1.0: 41
+   delay cells). Clusters of up to 30 registers within 80 um give six
+   levels of `clkbuf_16` instead of seven or eight, the tree builder adds no
+   dummy loads (1.0: 604), registers that the builder hung on branching
+   buffers move to leaves, and the last two levels are sized down within
+   0.19 ns of slew at ss. The `axi_clk` chain holds 6 cells (1.0: 15).
+2. The upper clock nets are routed on met3 and met4; the platform's setting
+   was lost before global routing, and 1.0's trunk ran 740 um on met1 and
+   met2.
+3. Each reset synchronizer drives a planned buffer tree (four levels for the
+   1,375 core clears) instead of up to 22 repair buffers in series.
+4. The scan stitch removes each `scan_out` tie with the buffer that
+   synthesis put after it, which the ECO stage's sweep removed in 1.0.
+5. `make clock-report` counts tree cells, depth and delay cells and fails on a
+   tree cell that drives nothing; `make clock-power` splits the clock
+   network's power by part.
+
+| Figure (ss) | 1.0 | `clock-f1` |
+|---|---|---|
+| `clk` register latency after global routing, min / mean / max (spread) | 4.195 / 4.535 / 4.845 ns (0.650) | 3.360 / 3.705 / 3.989 ns (0.629) |
+| Setup WNS after global routing, before its repair | -0.319 ns | -0.227 ns |
+| `clk` tree cells (delay cells), cells that drive nothing | 856 (41), 604 | 430 (0), 0 |
+| `axi_clk` tree cells (delay cells), cells that drive nothing | 25 (15), 7 | 16 (6), 0 |
+| Hold buffers at the tree step | 68 | 51 |
+
+The 1.0 figures in this table were measured the same way on the databases
+of run `release-1.0.1`.
 
 **Release 1.0** was commit 7714b3e, with the flow files of run `clean-46b`
 (`runs/clean-46b.rst`; later flow commits were pulled into that run, its
@@ -92,9 +129,10 @@ ECO stage on the router's saved database, in rounds of one session each,
 which repairs on its own extraction and routes only the nets that it
 changes; the CI flow ending at global placement with the floorplan check and
 the early sign-off; sign-off with the kit's density rules; `make signoff`
-from a clean clone with SIGNOFF PASS (run `signoff-clean-46b`), and with
-`--release` on the same layout rebuilt at 2eb8a17 (run
-`release-1.0.1-checks`); the hand-off views of that layout: GDS, abstract
+from a clean clone with SIGNOFF PASS (run `signoff-clean-46b`); release
+1.0.1, one plain `make signoff` of commit c24e427 with `--release` that
+rebuilt 1.0's layout byte for byte and passed every step (run
+`release-1.0.1b`); the hand-off views of that layout: GDS, abstract
 LEF, Liberty for ss, tt and ff with sign-off's derates, the logical and
 supply netlists, SPEF for each corner, a standalone SDC for each mode and
 corner whose port delays and slacks equal the project's SDC's within 1 ps,
@@ -105,17 +143,19 @@ generated tables of `doc/integration.rst` come from `clean-46b` and
 `signoff-clean-46b`, whose layout `release-1.0.1` repeated byte for byte.
 
 Open: the designed tree misses its own skew target of 0.27 ns at ss (the
-`clk` register arrivals spread 0.968 ns on sign-off's extraction), though
-sign-off's clock, hold and port-budget checks pass; ECO rounds after the
-first estimate new nets from placement because of RSZ-0074, whose cause was
-not settled; the `scan_out` tie buffers are removed by the ECO stage's sweep
-rather than in the stitch script; three clock delay buffers drive nothing
-(Known weaknesses); release 1.0.1 needs a plain `make signoff` run that
-passes, since the one made (`release-1.0.1`) stopped at its sign-off step. The fill and final steps after `make eco`
-were not repeated (`eco-repeat-46b` stopped once the ECO stage's databases
-matched).
+`clk` register arrivals spread 0.968 ns on sign-off's extraction of the 1.0.1
+layout), though sign-off's clock, hold and port-budget checks pass; ECO
+rounds after the first estimate new nets from placement because of
+RSZ-0074, whose cause was not settled; in the 1.0.1 layout the `scan_out`
+tie buffers are removed by the ECO stage's sweep and three clock delay
+buffers drive nothing (Known weaknesses), both fixed on main for 1.1. Release
+1.1 is open: its flow on main has not had a release run, its layout is not
+signed off, and at the tree step and at global routing its `clk` spread is
+still 0.53 to 0.63 ns (runs `clock-trials-1.1`, `clock-f1`). The fill and
+final steps after `make eco` were not repeated (`eco-repeat-46b` stopped
+once the ECO stage's databases matched).
 
-What was run for these figures: `clean-46b` (flow, repeated byte for byte by `release-1.0.1`), `signoff-clean-46b` and `release-1.0.1-checks`
+What was run for these figures: `clean-46b` (flow, repeated byte for byte by `release-1.0.1` and `release-1.0.1b`), `signoff-clean-46b`, `release-1.0.1-checks` and `release-1.0.1b`
 (every sign-off group, both modes, three corners), the own checks that
 `make signoff` runs after sign-off, `make handoff`, `make eco` (`eco-repeat-46b`, up to the ECO stage's result). The lock
 comparison ran from the project checkout (`signoff run --only lock`, 2 of 2).
@@ -154,18 +194,27 @@ apply.
 - The designed tree misses its 0.27 ns skew target: on sign-off's
   extraction the `clk` register arrivals spread 0.968 ns at ss (`make
   clock-report` on `clean-46b`), against 0.353 ns on the tree step's
-  placement estimates in `clean-46`. Padding only delays early branches;
-  why the spread widens from the estimates to the extraction was not
-  traced. Hold and the port budgets hold at every corner all the same
+  placement estimates in `clean-46`. Part of the widening is routing: the
+  upper clock nets ran on met1 and met2 (one trunk net 740 um of 1,637 um,
+  1.7 kOhm). On main the tree is rebuilt without delay chains, and three
+  attempts on top of the stock builder reach 0.534 ns at the tree step
+  (`runs/clock-trials-1.1.rst`); the rest is in the builder's levels, which
+  it balances on wire length rather than delay (0.42 to 0.62 ns a level at
+  ss). Hold and the port budgets hold at every corner all the same
   (`signoff-clean-46b`).
+- The reset trees are built before the clock tree on placement parasitics,
+  with 0.64 to 0.75 ns of slew at the mux and inverter outputs against a
+  0.5 ns design point; routed slew, recovery and removal are left to
+  sign-off, which has not judged a layout with them yet.
 - After an ECO route, the global router gives no tree to the pins of some
   nets that the router touched (RSZ-0074 in repair_design, also after a
   full global route; run `eco-saved-46`), so ECO rounds after the first
   estimate new nets from placement. The cause was not settled.
-- `flow/scan_stitch.tcl` leaves behind the tie buffer that synthesis put
-  ahead of each `scan_out` port, under the port's name; the ECO stage's last
-  step removes the 16 cells (`flow/eco_sweep.tcl`). The fix belongs in the
-  stitch script, where it would change every stage after placement.
+- In the 1.0.1 layout, `flow/scan_stitch.tcl` left behind the tie buffer
+  that synthesis put ahead of each `scan_out` port, under the port's name,
+  and the ECO stage's last step removed the 16 cells (`flow/eco_sweep.tcl`).
+  On main the stitch script removes them (16 cells at the place stage), which
+  changes every stage after placement; no signed-off layout has it yet.
 - Resize after global placement takes 35 to 48 minutes in one thread,
   most of it in delay calculation on long nets.
 - The 0.12 ns SRAM limit is read on the driver's 20 to 80% slew scale; the
@@ -176,11 +225,12 @@ apply.
   block's cell the same 0.95 and 1.05 cell-delay derates that the hand-off
   SDC sets (integration notes). One table cannot carry both the early and
   the late delay.
-- Three clock delay buffers of `flow/clock_balance.tcl` (`delaybuf_7_clk`,
-  `delaybuf_8_clk`, `delaybuf_17_clk`) drive nets with no load from the
-  tree step on. They time nothing and cost a little clock power; the SPEF
-  read-back found them among the drivers with no wire. Removing them changes
-  the layout, so it was left for a later release.
+- Three clock delay buffers of 1.0's `flow/clock_balance.tcl`
+  (`delaybuf_7_clk`, `delaybuf_8_clk`, `delaybuf_17_clk`) drive nets with no
+  load in the 1.0.1 layout. They time nothing and cost a little clock power;
+  the SPEF read-back found them among the drivers with no wire. Main's tree
+  step has no such step, and `make clock-report` now fails on a tree cell
+  that drives nothing (611 in the 1.0.1 layout, counting the dummy loads).
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
   is about a quarter above its planned size at the smallest multiplier count.
 - `s_axi_bready` and `s_axi_rready` reach the `bvalid` and `rvalid` flops
@@ -207,6 +257,7 @@ with its SRAM macros is read from `$PDK_ROOT`. Results go to `build/`.
 | `make handoff-readback HANDOFF_RUN=name` | Reads each view back once, compares its boundary slacks with sign-off's within 10 ps, and writes a record in `runs/` |
 | `make integration-tables` | Regenerates the generated tables of `doc/integration.rst` from a database and a sign-off run |
 | `make clock-report`, `clock-slew`, `sram-slew`, `scan-shift`, `cell-classes` | The own checks of the final database |
+| `make clock-power` | The clock network's power at tt by part (root and trunk, delay buffers, gate branches, leaves, dummy loads, flop and SRAM clock pins), data quiet and gates open |
 | `make picture` | Renders the final layout into `doc/layout.png` |
 | `make cases` | Regenerates the test cases in `tests/cases` from the reference model |
 
