@@ -260,7 +260,7 @@ instances after placement, taps excluded.
      - 562,696
      - 42,993 synthesized, 53,530 final
    * - ``clock-trials-1.1``
-     - tree step of the 1.1 scripts on 1.0's placement, eleven trials
+     - tree step of the 1.1 scripts on 1.0's placement, nine trials
      - tree step, some to global route
      - 
      - 
