@@ -282,8 +282,10 @@ The clock tree and reset distribution sections were rewritten for release
 1.1 and reviewed against the requirements and the scripts that build them.
 The tree-step figures in the rows come from trials on release 1.0's placed
 database with placement parasitics (record ``runs/clock-trials-1.1.rst``).
-Rows covered by a full run name run ``clock-f1``; no release run of these
-sections has been made yet.
+Rows that name run ``clock-f1`` are not covered yet: that run stopped in
+its ECO stage before sign-off (record ``runs/clock-f1.rst``), and only its
+routed database was measured. No release run of these sections has been
+made.
 
 .. list-table::
    :header-rows: 1

@@ -64,3 +64,107 @@ repair after the tree inserted 11 buffers and 51 hold buffers (1.0: 13 and
 
 The 1.0 figures after global routing were measured the same way on the
 ``5_1_grt`` database of run ``release-1.0.1``, which equals ``clean-46b``'s.
+
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing took 54 minutes and ended with no violation. The ECO
+stage's first round then extracted the routed database and found, before
+any repair::
+
+   eco: round 1 misses before repair (setup, hold, slew, capacitance endpoints): 1 0 155 1
+
+(1.0: 7, 0, 247 and 2), with setup WNS -0.20 ns and hold WNS +0.07 ns
+(1.0: -0.80 and +0.05). It changed 316 instances and routed 412 nets again,
+but its detailed route stalled::
+
+   [INFO DRT-0199]   Number of violations = 2337.
+   Error: eco_stage.tcl, 8 eco: detailed routing left 2337 violations
+
+The count fell from 7,379 to 2,337 in five iterations and then stayed there
+for the rest, 1,094 of them shorts on met1, 371 on met2, 510 on met3 and 87
+on met4. The round had also given up the wires of one reset tree net once
+(``core_rstn_l1_net_4303``, no access to a clear pin) and rerouted it. The
+cause was not traced in this run, so ``clock-f1`` has no final database, no
+sign-off and no hand-off views.
+
+On the routed database
+----------------------
+
+The clock report and the clock power split were run on the routed database
+(``eco/routed.odb``) with the ECO stage's own extraction of it (max RC for
+ss, min RC for ff), and the same on run ``release-1.0.1b``'s, which is
+1.0's:
+
+.. list-table:: Routed, before the ECO (ns)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - ``clock-f1``
+   * - ``clk`` flops at ss, min / mean / max (spread)
+     - 4.170 / 4.577 / 5.130 (0.960)
+     - 3.379 / 3.860 / 4.192 (0.813)
+   * - ``clk`` flops at ff
+     - 1.549 / 1.696 / 1.893 (0.344)
+     - 1.230 / 1.424 / 1.536 (0.306)
+   * - SRAM clock pins at ss
+     - 4.267 to 4.632
+     - 3.729 to 4.034
+   * - ``axi_clk`` flops at ss, mean, against the ``clk`` mean
+     - 4.463 (-0.114)
+     - 3.726 (-0.134)
+   * - ``axi_clk`` flops at ff, mean, against the ``clk`` mean
+     - 1.600 (-0.096)
+     - 1.383 (-0.041)
+   * - Setup WNS at ss, hold WNS, before repair
+     - -0.80, +0.05
+     - -0.20, +0.07
+   * - Tree cells, delay cells, cells that drive nothing (both clocks)
+     - 881, 56, 611
+     - 446, 6, 0
+
+.. list-table:: Clock network power at tt with the max-RC extraction, data quiet, gates open (mW, estimates)
+   :header-rows: 1
+
+   * - Part
+     - 1.0
+     - ``clock-f1``
+   * - Root and trunk (root buffers and branching buffers)
+     - 5.38
+     - 2.92
+   * - Delay buffers
+     - 0.85
+     - 0.02
+   * - Gate branches
+     - 5.29
+     - 3.33
+   * - Leaf buffers
+     - 13.49
+     - 8.87
+   * - Dummy loads
+     - 2.59
+     - 0
+   * - Tree, total
+     - 27.61
+     - 15.14
+   * - Flop clock pins
+     - 22.84
+     - 22.85
+   * - SRAM clock pins
+     - 12.35
+     - 12.35
+
+The tree's power nearly halves: half the cells, no dummy loads, and leaves of
+30 registers instead of 10. The spread at ss widens from 0.629 ns at global
+routing to 0.813 ns after detailed routing, less than 1.0's tree widened
+(0.650 to 0.960), since the upper clock nets now stay on met3 and met4; the
+leaf nets are still routed on any layer.
+
+What was not run
+----------------
+
+No sign-off, no clock slew check, no hand-off views and no reset recovery or
+removal figures on routed parasitics exist for this layout, since the ECO
+stage did not finish. The 0.27 ns skew target and the +0.25 ns setup target
+are not met by any figure above.

@@ -271,11 +271,11 @@ instances after placement, taps excluded.
      - ``clk`` spread 0.534 ns at the tree step at best
    * - ``clock-f1``
      - ``make final`` at 32526b7 from 1.0's placement, 8 threads
-     - see its record
-     - -0.227 at global route, before its repair
+     - detailed route (0 violations); the ECO stage's route stalled at 2,337 violations
+     - -0.20 after detailed routing, before the ECO's repair
      - 
-     - 
-     - 
+     - +0.07
+     - 0
      - 
      - 
      - 

@@ -79,16 +79,22 @@ changes:
    tree cell that drives nothing; `make clock-power` splits the clock
    network's power by part.
 
-| Figure (ss) | 1.0 | `clock-f1` |
+| Figure | 1.0 | `clock-f1` |
 |---|---|---|
-| `clk` register latency after global routing, min / mean / max (spread) | 4.195 / 4.535 / 4.845 ns (0.650) | 3.360 / 3.705 / 3.989 ns (0.629) |
-| Setup WNS after global routing, before its repair | -0.319 ns | -0.227 ns |
-| `clk` tree cells (delay cells), cells that drive nothing | 856 (41), 604 | 430 (0), 0 |
-| `axi_clk` tree cells (delay cells), cells that drive nothing | 25 (15), 7 | 16 (6), 0 |
+| `clk` register latency at ss after global routing, min / mean / max (spread) | 4.195 / 4.535 / 4.845 ns (0.650) | 3.360 / 3.705 / 3.989 ns (0.629) |
+| The same after detailed routing, on the ECO stage's extraction | 4.170 / 4.577 / 5.130 ns (0.960) | 3.379 / 3.860 / 4.192 ns (0.813) |
+| `clk` spread at ff after detailed routing | 0.344 ns | 0.306 ns |
+| Setup WNS at ss after detailed routing, before the ECO's repair | -0.80 ns | -0.20 ns |
+| Hold WNS after detailed routing, before repair | +0.05 ns | +0.07 ns |
+| Tree cells (delay cells), cells that drive nothing, both clocks | 881 (56), 611 | 446 (6), 0 |
 | Hold buffers at the tree step | 68 | 51 |
+| Clock tree power at tt, data quiet, gates open (estimate) | 27.6 mW | 15.1 mW |
 
 The 1.0 figures in this table were measured the same way on the databases
-of run `release-1.0.1`.
+of runs `release-1.0.1` and `release-1.0.1b`. `clock-f1` stopped in its ECO
+stage, whose detailed route stalled at 2,337 violations (shorts, met1 to
+met4), so it has no final database and no sign-off; the cause was not
+traced.
 
 **Release 1.0** was commit 7714b3e, with the flow files of run `clean-46b`
 (`runs/clean-46b.rst`; later flow commits were pulled into that run, its
@@ -149,9 +155,11 @@ rounds after the first estimate new nets from placement because of
 RSZ-0074, whose cause was not settled; in the 1.0.1 layout the `scan_out`
 tie buffers are removed by the ECO stage's sweep and three clock delay
 buffers drive nothing (Known weaknesses), both fixed on main for 1.1. Release
-1.1 is open: its flow on main has not had a release run, its layout is not
-signed off, and at the tree step and at global routing its `clk` spread is
-still 0.53 to 0.63 ns (runs `clock-trials-1.1`, `clock-f1`). The fill and
+1.1 is open: its flow on main has not had a release run, its only full
+trial (`clock-f1`) stopped in the ECO stage's route with 2,337 violations,
+its layout is not signed off, and its `clk` spread at ss is 0.53 ns at the
+tree step and 0.81 ns after detailed routing (runs `clock-trials-1.1`,
+`clock-f1`), against the 0.27 ns target. The fill and
 final steps after `make eco` were not repeated (`eco-repeat-46b` stopped
 once the ECO stage's databases matched).
 
