@@ -84,9 +84,11 @@ but its detailed route stalled::
 The count fell from 7,379 to 2,337 in five iterations and then stayed there
 for the rest, 1,094 of them shorts on met1, 371 on met2, 510 on met3 and 87
 on met4. The round had also given up the wires of one reset tree net once
-(``core_rstn_l1_net_4303``, no access to a clear pin) and rerouted it. The
-cause was not traced in this run, so ``clock-f1`` has no final database, no
-sign-off and no hand-off views.
+(``core_rstn_l1_net_4303``, no access to a clear pin) and rerouted it. Its
+report (``5_4_eco_drc.rpt``) spreads the markers over ordinary signal nets
+and the supply nets (68 on ``VSS``, 56 on ``VDD``) in the band, with no clock
+or reset net among the most frequent. The cause was not traced in this run,
+so ``clock-f1`` has no final database, no sign-off and no hand-off views.
 
 On the routed database
 ----------------------
