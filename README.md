@@ -24,7 +24,40 @@ within 1 ps of sign-off at all 36 port groups (record
 `runs/handoff-readback-release-1.0.1b.rst`). The whole run took 3 h 51 min,
 the flow 2 h 35 min of it.
 The layout and every figure in the table below are release 1.0's and
-1.0.1's alike.
+1.0.1's alike. Main has since moved on toward release 1.1 (see below), and
+its flow no longer builds this layout.
+
+**Release 1.0** was commit 7714b3e, with the flow files of run `clean-46b`
+(`runs/clean-46b.rst`; later flow commits were pulled into that run, its
+`make` was restarted twice, and it passed sign-off only in a second `signoff
+run` once a stale pending row was removed, run `signoff-clean-46b`). Every
+figure below names the run that made it. Timing is sign-off's, on its own
+extraction with 5% OCV and propagated clocks. The SRAM has a typical-only
+Liberty view, so paths through it, power and IR drop are estimates, and its
+setup and hold figures are extrapolated past its tables (see Exceptions).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Outline | 1.5 to 1 at 46% starting utilization, die 4,230,000 to 4,290,000 um2 | core 2,496.88 x 1,664.64 um (46.07%, 1.5000 to 1), die 2,530.00 x 1,686.40 um (4,266,592 um2, 1.5002 to 1) | `signoff-clean-46b`, floorplan check |
+| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.016 ns at ss, +3.070 at tt, +3.940 at ff (`func`); `shift` +19.68 ns at ss | `signoff-clean-46b` |
+| Hold | every corner, 0.05 ns uncertainty | WNS +0.067 ns at ff, +0.154 at tt, +0.399 at ss (both modes) | `signoff-clean-46b` |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss in either mode at any corner | `signoff-clean-46b` |
+| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench, CI, `signoff-clean-46b` |
+| Gate-level simulation | bench on synthesized and final netlists, from random starts through a minimum-length first reset | 22 of 22 items | `release-1.0.1-checks` (22 of 22 in `signoff-clean-46b` with 1.0's 12-cycle reset) |
+| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-clean-46b` |
+| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 42,993 synthesized; 53,530 placed, by class in `doc/plan.rst` | `grt-speed-d50`, `clean-46b` |
+| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps; skew target 0.27 ns at ss | sign-off's clock checks pass (16 of 16); `clk` register arrivals spread 0.968 ns at ss, 0.532 at tt, 0.348 at ff, so the 0.27 ns target at ss is missed; `axi_clk` registers 0.14 ns before the `clk` register mean at ss, 0.11 before at ff; SRAM clock pins within 0.15 ns of it | `signoff-clean-46b`, `make clock-report` on `clean-46b` |
+| SRAM inputs | every address, control and data pin driven beside the macro, 0.12 ns | 336 `buf_12` drivers; worst pin 0.082 ns at ss, 0.038 at ff, on sign-off's parasitics (`scripts/sram_slew.sh`, 440 pins, none over) | `clean-46b`, `driver-slew` |
+| ECO | few instances, only changed nets routed, `make eco` repeats it | two rounds: 383 and 23 instances, 508 and 59 nets (33 clock leaves); setup -0.80 to +0.02 ns on its own extraction; `make eco` on the saved routed database gave byte-identical databases | `clean-46b`, `eco-repeat-46b` |
+| Routing and DRC | signals on met1 to met4, clean decks and density | 0 router violations, 0 antenna nets, no overflow at global route; DRC 3 of 3 with the kit's density rules | `clean-46b`, `signoff-clean-46b` |
+| LVS | clean | 10 of 10 items, SRAMs as black boxes | `signoff-clean-46b` |
+| Hand-off views | read back against sign-off within 10 ps | all 36 port groups within 1 ps, setup and hold, both modes, three corners; every SPEF driver of a wire annotated | `release-1.0.1-checks` (1.0's views: up to 0.314 ns optimistic) |
+| Power, IR drop (estimates) | 3% static drop | 115 mW (40 mW of it the SRAMs at 5 mW each); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
+| Coverage | 90% lines and branches | coverage group 3 of 3; 99.85% lines and 99.04% branches in `signoff-eco4`, with the same RTL and bench | `signoff-clean-46b`, `signoff-eco4` |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 (one equivalent mutant not counted); survivors in Known weaknesses | `signoff-clean-46b`, `mutants-1` |
+| CI | ends at global placement, aim 20 minutes | `make test` passed in a fresh clone with an empty `HOME` in 17 minutes, on a machine shared with a sign-off run; floorplan check and early sign-off pass | `make test` on commits 2eb8a17, 15e00a1 and e102e6c (17 min 36 s, beside a trial flow) |
+
+## Release 1.0.1
 
 What changed from 1.0 to 1.0.1:
 
@@ -52,7 +85,9 @@ What changed from 1.0 to 1.0.1:
 6. `make signoff` signs off with `--release` against the recorded figures,
    and fails unless the views read back within tolerance.
 
-**Release 1.1 is not made.** Main has moved on from 1.0.1 toward it, with
+## Toward release 1.1
+
+Release 1.1 is not made. Main has moved on from 1.0.1 toward it, with
 the clock and reset distribution rebuilt on the same RTL, outline, pins,
 macros and limits, so `make final` on main no longer repeats 1.0.1's
 layout. Its figures so far come from trial run `clock-f1` (record
@@ -95,36 +130,6 @@ of runs `release-1.0.1` and `release-1.0.1b`. `clock-f1` stopped in its ECO
 stage, whose detailed route stalled at 2,337 violations (shorts, met1 to
 met4), so it has no final database and no sign-off; the cause was not
 traced.
-
-**Release 1.0** was commit 7714b3e, with the flow files of run `clean-46b`
-(`runs/clean-46b.rst`; later flow commits were pulled into that run, its
-`make` was restarted twice, and it passed sign-off only in a second `signoff
-run` once a stale pending row was removed, run `signoff-clean-46b`). Every
-figure below names the run that made it. Timing is sign-off's, on its own
-extraction with 5% OCV and propagated clocks. The SRAM has a typical-only
-Liberty view, so paths through it, power and IR drop are estimates, and its
-setup and hold figures are extrapolated past its tables (see Exceptions).
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Outline | 1.5 to 1 at 46% starting utilization, die 4,230,000 to 4,290,000 um2 | core 2,496.88 x 1,664.64 um (46.07%, 1.5000 to 1), die 2,530.00 x 1,686.40 um (4,266,592 um2, 1.5002 to 1) | `signoff-clean-46b`, floorplan check |
-| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.016 ns at ss, +3.070 at tt, +3.940 at ff (`func`); `shift` +19.68 ns at ss | `signoff-clean-46b` |
-| Hold | every corner, 0.05 ns uncertainty | WNS +0.067 ns at ff, +0.154 at tt, +0.399 at ss (both modes) | `signoff-clean-46b` |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss in either mode at any corner | `signoff-clean-46b` |
-| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench, CI, `signoff-clean-46b` |
-| Gate-level simulation | bench on synthesized and final netlists, from random starts through a minimum-length first reset | 22 of 22 items | `release-1.0.1-checks` (22 of 22 in `signoff-clean-46b` with 1.0's 12-cycle reset) |
-| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-clean-46b` |
-| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 42,993 synthesized; 53,530 placed, by class in `doc/plan.rst` | `grt-speed-d50`, `clean-46b` |
-| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps; skew target 0.27 ns at ss | sign-off's clock checks pass (16 of 16); `clk` register arrivals spread 0.968 ns at ss, 0.532 at tt, 0.348 at ff, so the 0.27 ns target at ss is missed; `axi_clk` registers 0.14 ns before the `clk` register mean at ss, 0.11 before at ff; SRAM clock pins within 0.15 ns of it | `signoff-clean-46b`, `make clock-report` on `clean-46b` |
-| SRAM inputs | every address, control and data pin driven beside the macro, 0.12 ns | 336 `buf_12` drivers; worst pin 0.082 ns at ss, 0.038 at ff, on sign-off's parasitics (`scripts/sram_slew.sh`, 440 pins, none over) | `clean-46b`, `driver-slew` |
-| ECO | few instances, only changed nets routed, `make eco` repeats it | two rounds: 383 and 23 instances, 508 and 59 nets (33 clock leaves); setup -0.80 to +0.02 ns on its own extraction; `make eco` on the saved routed database gave byte-identical databases | `clean-46b`, `eco-repeat-46b` |
-| Routing and DRC | signals on met1 to met4, clean decks and density | 0 router violations, 0 antenna nets, no overflow at global route; DRC 3 of 3 with the kit's density rules | `clean-46b`, `signoff-clean-46b` |
-| LVS | clean | 10 of 10 items, SRAMs as black boxes | `signoff-clean-46b` |
-| Hand-off views | read back against sign-off within 10 ps | all 36 port groups within 1 ps, setup and hold, both modes, three corners; every SPEF driver of a wire annotated | `release-1.0.1-checks` (1.0's views: up to 0.314 ns optimistic) |
-| Power, IR drop (estimates) | 3% static drop | 115 mW (40 mW of it the SRAMs at 5 mW each); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
-| Coverage | 90% lines and branches | coverage group 3 of 3; 99.85% lines and 99.04% branches in `signoff-eco4`, with the same RTL and bench | `signoff-clean-46b`, `signoff-eco4` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 (one equivalent mutant not counted); survivors in Known weaknesses | `signoff-clean-46b`, `mutants-1` |
-| CI | ends at global placement, aim 20 minutes | `make test` passed in a fresh clone with an empty `HOME` in 17 minutes, on a machine shared with a sign-off run; floorplan check and early sign-off pass | `make test` on commits 2eb8a17 and 15e00a1 |
 
 ## Status
 
