@@ -87,7 +87,11 @@ on met4. The round had also given up the wires of one reset tree net once
 (``core_rstn_l1_net_4303``, no access to a clear pin) and rerouted it. Its
 report (``5_4_eco_drc.rpt``) spreads the markers over ordinary signal nets
 and the supply nets (68 on ``VSS``, 56 on ``VDD``) in the band, with no clock
-or reset net among the most frequent. The cause was not traced in this run,
+or reset net among the most frequent. Nine markers in ten lie in the middle
+of the band (x 1,000 to 2,000 um, y 500 to 1,250 um), where the RLS engine
+and the filter sit and where the full route had cleared everything, so the
+ECO's route of its changed nets found no room among the wires that it kept.
+The cause was not traced further in this run,
 so ``clock-f1`` has no final database, no sign-off and no hand-off views.
 
 On the routed database
