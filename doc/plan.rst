@@ -316,6 +316,11 @@ between 2^12 and 2^13 for any burst level from 2^4 up. The shift is 0 during
 slot 0, takes its value from cycle 64 of slot 0 and holds for the burst. A
 stronger burst is left unshifted.
 
+The regressor shift is xs = msb(L) - 12, limited to 0 to 2, and takes its
+value with sh. The filter input register stores every window sample as
+sample >>> xs, so the filter and the RLS see samples below 2^13 for every
+burst level, and the weights absorb the factor 2^xs.
+
 The channel estimate correlates the main-antenna I of the shifted samples 66
 to 84 with the 16 midamble symbols c(66) to c(81), using additions and
 subtractions only:
@@ -447,7 +452,8 @@ one update is:
    * - Step
      - Operation
    * - Decay
-     - decay = lambda sinv
+     - decay = lambda sinv, or decay = sinv when a diagonal entry of Q is
+       1,024 or more
    * - Projection
      - v = Q x, and x'Q x
    * - Normalized gain denominator
@@ -469,7 +475,13 @@ one update is:
 
 The doubling keeps s below 2 with one shift, so no entry is ever multiplied
 by 1/lambda. lambda must be at least 0.5, so that one doubling an update is
-enough. The error uses the current weights, so a run of updates that follows a
+enough. In a direction that the regressor barely excites, P grows as
+lambda^-n, which at lambda = 0.9375 is a factor of 2^13 over a burst. An
+update whose Q holds a diagonal entry of 1,024 or more therefore uses lambda
+= 1, which cannot double Q. Every diagonal entry stays below 2,048, and with
+Q positive definite so does every other entry, so Q is never clipped. Such an
+update still reduces P along x, and forgetting resumes once no diagonal entry
+is at the limit. The error uses the current weights, so a run of updates that follows a
 sudden change does not apply the same stale error several times.
 
 Banks
@@ -498,10 +510,13 @@ clock-gated when they do not rotate.
      - 13 each
 
 Q x is formed in two passes over each ring. Pass A multiplies each entry by
-the owner's x and sums across lanes through a product tree, and pass B
+the owner's x and sums across lanes through a product tree into h, and pass B
 multiplies it by the other index's x into the owning lane's accumulator.
 Diagonal entries take half weight in each pass, so x'Q x = 2 x'h is exact
-between the passes and the reciprocal chain runs during pass B.
+between the passes and the reciprocal chain runs during pass B. A partial
+sum h can leave v's range where large entries of Q cancel in Q x, so h keeps
+the accumulator's full width, and x'h takes two products for each index, one
+for h >>> 8 and one for its low 8 bits. Only v saturates, after pass B.
 
 Formats
 ~~~~~~~
@@ -515,19 +530,30 @@ Formats
      - Reason
    * - Q
      - 24 bits, /2^12
-     - Range of 2,048. The largest entry seen on bursts with an interferer
-       10 to 20 dB above noise is 361, and 2^-12 keeps a relative error of
-       1e-4 in signal directions.
+     - Range of 2,048, held by the limit of 1,024 on the diagonal before an
+       update. The largest entry seen on bursts with an interferer 10 to 20
+       dB above noise is 361, and 2^-12 keeps a relative error of 1e-4 in
+       signal directions.
+   * - x
+     - 16 bits, /2^15
+     - Window samples >>> xs, so |x| is below 1/4 at the midamble's peak and
+       Q0 x stays inside v's range
    * - Q0
      - 256
      - Seed regularization of a fraction of one sample's x energy, which
        decays with lambda^n. A seed of 64 held the workload's weights back
        for most of the training symbols (48 bit errors of 1,392 against 0).
+   * - h, pass-A sum of Q x
+     - 32 bits, /2^16
+     - Accumulator width, never saturated
+   * - x'h
+     - 51 bits, /2^31
+     - Exact sum of 24 products of h >>> 8 and of h's low 8 bits
    * - v, g
      - 24 bits, /2^16
      - Saturated in place
    * - beta
-     - 45 bits, /2^31
+     - 52 bits, /2^31
      - Exact sum before the leading-one search
    * - r
      - 24 bits, /2^22, in (1/2, 1]
@@ -572,53 +598,53 @@ The filter reads w in cycles 17 to 28, so w is written only after cycle 36.
      - 43 to 45
      - 40 to 42
      - 38 to 39
-   * - x'h products
-     - 47 to 49
-     - 44 to 46
-     - 41 to 42
+   * - x'h products, high and low halves
+     - 47 to 52
+     - 44 to 49
+     - 41 to 44
    * - Pass B, Q(o,p) x(p) into v(o)
-     - 50 to 70
-     - 47 to 63
-     - 43 to 56
+     - 53 to 73
+     - 50 to 66
+     - 45 to 58
    * - beta registered
+     - 58
      - 55
-     - 52
-     - 48
+     - 50
    * - Leading one, mantissa, seed table
+     - 59 to 61
      - 56 to 58
-     - 53 to 55
-     - 49 to 51
+     - 51 to 53
    * - Newton-Raphson selects
+     - 63, 67, 71
      - 60, 64, 68
-     - 57, 61, 65
-     - 53, 57, 61
+     - 55, 59, 63
    * - r ready
+     - 75
      - 72
-     - 69
-     - 65
+     - 67
    * - d minus error sum registered, e valid
      - 64, 66
      - 64, 66
      - 64, 66
    * - Gain g = r v
-     - 75 to 77
-     - 69 to 71
-     - 65 to 66
+     - 78 to 80
+     - 72 to 74
+     - 67 to 68
    * - Weights written
-     - 82 to 84
-     - 76 to 78
-     - 72 to 73
+     - 85 to 87
+     - 79 to 81
+     - 74 to 75
    * - Covariance selects, write-back three cycles later
-     - 82 to 101
-     - 76 to 91
-     - 71 to 83
+     - 85 to 104
+     - 79 to 94
+     - 73 to 85
    * - Last write-back
-     - 8 of the next slot
-     - 94
-     - 86
+     - 11 of the next slot
+     - 1 of the next slot
+     - 88
 
-At M = 4 the update ends 8 cycles before its deadline and the weights are
-written 25 cycles before the filter next reads them. The reciprocal chain has
+At M = 4 the update ends 5 cycles before its deadline and the weights are
+written 22 cycles before the filter next reads them. The reciprocal chain has
 3 spare cycles at M = 4, and at M = 5 and 6 it sets the start of the gain
 step. Two assertions in ``irc_rls`` check that no update starts while another
 or a seed is running, and that no update runs past cycle 16 of the next slot.

@@ -43,6 +43,19 @@ def stress_burst(rng, count):
     return regressors, targets
 
 
+def low_rank_burst(rng, count, peak):
+    # two directions only, so the others of Q grow until updates stop forgetting
+    basis = rng.normal(size=(2, 12))
+    regressors = []
+    targets = []
+    for _ in range(count):
+        x = rng.normal(size=2) @ basis
+        x = np.clip(np.round(x * peak / np.max(np.abs(basis))), -32768, 32767).astype(int)
+        regressors.append([int(v) for v in x])
+        targets.append(int(rng.integers(-4096, 4096)))
+    return regressors, targets
+
+
 def generate(multipliers, path):
     rng = np.random.default_rng(2024)
     model = Rls(multipliers)
@@ -52,6 +65,8 @@ def generate(multipliers, path):
         (0xF333, interferer_burst(rng, 60, 20.0, peak=1 << 13)),
         (0xFAE1, stress_burst(rng, 30)),
         (0x8000, stress_burst(rng, 20)),
+        (0xF000, low_rank_burst(rng, 150, 1 << 12)),
+        (0xFAE1, low_rank_burst(rng, 60, 1 << 14)),
     ]
     for lam, (regressors, targets) in bursts:
         model.seed()

@@ -89,6 +89,7 @@ module irc_combiner #(
   logic        stream_overflow;
 
   logic [3:0]  level_shift;
+  logic [1:0]  x_shift;
   logic        level_shift_valid;
   logic [11:0] level_status;
   logic [63:0] h;
@@ -268,6 +269,7 @@ module irc_combiner #(
     .rd_q              (rd_q),
     .level_shift       (level_shift),
     .level_shift_valid (level_shift_valid),
+    .x_shift           (x_shift),
     .level_status      (level_status),
     .h                 (h),
     .h_valid           (h_valid)
@@ -285,6 +287,7 @@ module irc_combiner #(
     .rd_tag         (rd_tag),
     .rd_i           (rd_i),
     .rd_q           (rd_q),
+    .x_shift        (x_shift),
     .w              (w),
     .x_lag          (x_lag),
     .y              (y),
@@ -346,6 +349,7 @@ module irc_combiner #(
     .seq_symbol    (seq_symbol),
     .update_enable (rls_update),
     .seed          (rls_seed),
+    .abandon       (overrun),
     .lambda        (proc_lambda),
     .x_lag         (x_lag),
     .d             (d),

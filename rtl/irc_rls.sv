@@ -10,6 +10,7 @@ module irc_rls #(
   input  logic [7:0]   seq_symbol,
   input  logic         update_enable,
   input  logic         seed,
+  input  logic         abandon,
   input  logic [15:0]  lambda,
   input  logic [191:0] x_lag,
   input  logic [17:0]  d,
@@ -40,6 +41,7 @@ module irc_rls #(
   localparam logic [3:0] OP_SCALAR = 4'd8;
   localparam logic [3:0] OP_SQUARE = 4'd9;
   localparam logic [3:0] OP_SEED = 4'd10;
+  localparam logic [3:0] OP_XV_LOW = 4'd11;
 
   // schedule derivation
   function automatic bit has_entry(int own, int other);
@@ -195,10 +197,10 @@ module irc_rls #(
   localparam int PASS_A = window_start(TAPS);
   localparam int DECAY = PASS_A;
   localparam int ERROR = PASS_A + 4 - NMAX;
-  localparam int H_SATURATE = PASS_A + 4;
+  localparam int H_RESOLVE = PASS_A + 4;
   localparam int XV = PASS_A + 5;
   localparam int ERROR_CAPTURE = PASS_A + 8;
-  localparam int RESOLVE = XV + NMAX + 4;
+  localparam int RESOLVE = XV + 2*NMAX + 4;
   localparam int BETA = RESOLVE + 1;
   localparam int NORMALIZE = BETA + 1;
   localparam int SHIFT = BETA + 2;
@@ -209,7 +211,7 @@ module irc_rls #(
   localparam int RECIP_READY = NEWTON2 + 4;
   localparam int HELPER_A = helper(0);
   localparam int HELPER_B = helper(1);
-  localparam int PASS_B = XV + NMAX;
+  localparam int PASS_B = XV + 2*NMAX;
 
   function automatic bit hole(int lane, int step);
     return (lane == HELPER_A && (step == NEWTON0 || step == NEWTON1))
@@ -280,6 +282,8 @@ module irc_rls #(
         updating <= 1'b0;
       end else if (start_update) begin
         updating <= 1'b1;
+      end else if (abandon) begin
+        updating <= 1'b0;
       end else if (updating && step == 7'(FINISH)) begin
         updating <= 1'b0;
         update_done <= 1'b1;
@@ -311,7 +315,7 @@ module irc_rls #(
   logic       update_next;
   logic       seed_next;
 
-  assign update_next = start_update || (updating && !(step == 7'(FINISH)) && !start_seed);
+  assign update_next = start_update || (updating && !(step == 7'(FINISH)) && !start_seed && !abandon);
   assign seed_next = start_seed || (seeding && !(step == 7'(DMAX - 1)));
 
   for (genvar l = 0; l < M; l++) begin : g_op
@@ -337,9 +341,9 @@ module irc_rls #(
         end else if (s >= ERROR && s < ERROR + OWN) begin
           op_next[l] = OP_ERROR;
           op_slot_next[l] = 2'(s - ERROR);
-        end else if (s >= XV && s < XV + OWN) begin
-          op_next[l] = OP_XV;
-          op_slot_next[l] = 2'(s - XV);
+        end else if (s >= XV && s < XV + 2*OWN) begin
+          op_next[l] = ((s - XV) % 2 == 0) ? OP_XV : OP_XV_LOW;
+          op_slot_next[l] = 2'((s - XV) / 2);
         end else if (hole(l, s)) begin
           op_next[l] = (l == HELPER_B && s == NEWTON1) ? OP_SQUARE : OP_SCALAR;
         end else if (s >= PASS_B && s < B_END) begin
@@ -369,6 +373,7 @@ module irc_rls #(
 
   // accumulator control
   logic       acc_clear;
+  logic       acc_resolve;
   logic       acc_saturate;
   logic [2:0] tree_select [M];
   logic       tree_to_scalar;
@@ -387,6 +392,7 @@ module irc_rls #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_clear <= 1'b0;
+      acc_resolve <= 1'b0;
       acc_saturate <= 1'b0;
       for (int l = 0; l < M; l++) begin
         tree_select[l] <= '0;
@@ -395,24 +401,26 @@ module irc_rls #(
       decay_to_scalar <= 1'b0;
     end else begin
       acc_clear <= start_update;
-      acc_saturate <= update_next && (int'(step_next) == H_SATURATE || int'(step_next) == V_SATURATE);
+      acc_resolve <= update_next && int'(step_next) == H_RESOLVE;
+      acc_saturate <= update_next && int'(step_next) == V_SATURATE;
       for (int l = 0; l < M; l++) begin
         tree_select[l] <= '0;
       end
       if (update_next && lead >= 0 && lead < PASS_A) begin
         tree_select[window % M][window / M] <= 1'b1;
       end
-      tree_to_scalar <= update_next && ((source >= ERROR && source < ERROR + NMAX) || (source >= XV && source < XV + NMAX));
+      tree_to_scalar <= update_next && ((source >= ERROR && source < ERROR + NMAX) || (source >= XV && source < XV + 2*NMAX));
       decay_to_scalar <= update_next && int'(step_next) == RESOLVE;
     end
   end
 
   // lanes
-  logic signed [43:0] tree_term [M];
+  logic signed [47:0] tree_term [M];
+  logic [M-1:0]       q_large;
   logic signed [47:0] product [M];
   logic [287:0]       v_all;
   logic [24:0]        tree_low;
-  logic [21:0]        tree_high;
+  logic [28:0]        tree_high;
   logic [4:0]         shift_chain [M+1];
   logic signed [23:0] scalar_a;
   logic signed [23:0] scalar_b;
@@ -452,11 +460,13 @@ module irc_rls #(
       .shift_in     (shift_chain[l]),
       .shift_out    (shift_chain[l+1]),
       .acc_clear    (acc_clear),
+      .acc_resolve  (acc_resolve),
       .acc_saturate (acc_saturate),
       .tree_select  (tree_select[l]),
       .tree_low     (tree_low),
       .tree_high    (tree_high[13:0]),
       .tree_term    (tree_term[l]),
+      .q_large      (q_large[l]),
       .product      (product[l]),
       .v_out        (v_lane),
       .w_out        (w_lane)
@@ -475,12 +485,12 @@ module irc_rls #(
   // of the low half
   always_ff @(posedge clk) begin
     logic [24:0] low;
-    logic [21:0] high;
+    logic [28:0] high;
     low = '0;
     high = '0;
     for (int l = 0; l < M; l++) begin
       low = low + 25'(tree_term[l][21:0]);
-      high = high + tree_term[l][43:22];
+      high = high + 29'(signed'(tree_term[l][47:22]));
     end
     tree_low <= low;
     tree_high <= high;
@@ -490,13 +500,13 @@ module irc_rls #(
   // half the decay term of beta is added to x'h once its sign is taken
   logic [21:0]        scalar_low;
   logic [2:0]         scalar_carry;
-  logic signed [21:0] scalar_high;
-  logic signed [21:0] scalar_resolved;
+  logic signed [28:0] scalar_high;
+  logic signed [28:0] scalar_resolved;
   logic [23:0]        decay;
   logic signed [23:0] error_sum;
   logic signed [24:0] difference;
 
-  assign scalar_resolved = scalar_high + 22'(scalar_carry);
+  assign scalar_resolved = scalar_high + 29'(scalar_carry);
 
   always_ff @(posedge clk) begin
     if (acc_clear || (updating && step == 7'(ERROR_CAPTURE))) begin
@@ -505,17 +515,17 @@ module irc_rls #(
       scalar_high <= '0;
     end else if (tree_to_scalar || decay_to_scalar) begin
       logic [24:0] addend_low;
-      logic [21:0] addend_high;
+      logic [28:0] addend_high;
       logic [25:0] low;
       addend_low = decay_to_scalar ? {3'b000, decay[13:0], 8'd0} : tree_low;
-      addend_high = decay_to_scalar ? 22'(decay[23:14]) : tree_high;
+      addend_high = decay_to_scalar ? 29'(decay[23:14]) : tree_high;
       low = 26'(scalar_low) + 26'(addend_low);
       scalar_low <= low[21:0];
       scalar_carry <= low[24:22];
-      scalar_high <= scalar_high + addend_high + 22'(scalar_carry);
+      scalar_high <= scalar_high + addend_high + 29'(scalar_carry);
     end
     if (updating && step == 7'(ERROR_CAPTURE)) begin
-      error_sum <= {scalar_resolved, scalar_low[21:20]};
+      error_sum <= {scalar_resolved[21:0], scalar_low[21:20]};
     end
   end
 
@@ -549,7 +559,7 @@ module irc_rls #(
   // decay and scale
   logic [23:0]        inverse_scale;
   logic               xv_positive;
-  logic [44:0]        beta;
+  logic [51:0]        beta;
   logic               beta_small;
   logic [4:0]         beta_exponent;
   logic [23:0]        mantissa;
@@ -578,16 +588,16 @@ module irc_rls #(
   // normalization
   always_ff @(posedge clk) begin
     if (updating && step == 7'(RESOLVE)) begin
-      xv_positive <= !scalar_resolved[21] && (scalar_resolved != '0 || scalar_low != '0);
+      xv_positive <= !scalar_resolved[28] && (scalar_resolved != '0 || scalar_low != '0);
     end
     if (updating && step == 7'(BETA)) begin
-      beta <= xv_positive ? {scalar_resolved, scalar_low, 1'b0} : 45'({decay, 9'd0});
+      beta <= xv_positive ? {scalar_resolved, scalar_low, 1'b0} : 52'({decay, 9'd0});
     end
     // beta below 1/2^9 counts as 1/2^9
     if (updating && step == 7'(NORMALIZE)) begin
-      beta_small <= beta[44:22] == '0;
+      beta_small <= beta[51:22] == '0;
       beta_exponent <= '0;
-      for (int i = 23; i < 45; i++) begin
+      for (int i = 23; i < 52; i++) begin
         if (beta[i]) begin
           beta_exponent <= 5'(i - 22);
         end
@@ -611,8 +621,9 @@ module irc_rls #(
   always_ff @(posedge clk) begin
     int s;
     s = int'(step_next);
+    // no forgetting while a diagonal entry of Q is large, so that Q stays in range
     if (update_next && s == DECAY) begin
-      scalar_a <= {8'd0, lambda};
+      scalar_a <= (|q_large) ? 24'd65536 : {8'd0, lambda};
       scalar_b <= inverse_scale;
     end
     if (update_next && s == NEWTON0) begin

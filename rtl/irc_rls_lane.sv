@@ -24,11 +24,13 @@ module irc_rls_lane #(
   input  logic [4:0]             shift_in,
   output logic [4:0]             shift_out,
   input  logic                   acc_clear,
+  input  logic                   acc_resolve,
   input  logic                   acc_saturate,
   input  logic [2:0]             tree_select,
   input  logic [24:0]            tree_low,
   input  logic [13:0]            tree_high,
-  output logic signed [43:0]     tree_term,
+  output logic signed [47:0]     tree_term,
+  output logic                   q_large,
   output logic signed [47:0]     product,
   output logic [24*OWN-1:0]      v_out,
   output logic [24*OWN-1:0]      w_out
@@ -44,6 +46,7 @@ module irc_rls_lane #(
   localparam logic [3:0] OP_COVAR = 4'd7;
   localparam logic [3:0] OP_SQUARE = 4'd9;
   localparam logic [3:0] OP_SEED = 4'd10;
+  localparam logic [3:0] OP_XV_LOW = 4'd11;
 
   function automatic logic signed [23:0] sat24(logic signed [47:0] value);
     if (value[47:23] == '0 || value[47:23] == '1) begin
@@ -69,6 +72,8 @@ module irc_rls_lane #(
   logic [3:0]         tag_kind [3];
   logic [1:0]         tag_slot [3];
   logic               tree_enable;
+  logic               tree_full;
+  logic               large_seen;
   logic               tree_hit;
   logic [2:0]         acc_select;
   logic [4:0]         gain_shift;
@@ -83,6 +88,8 @@ module irc_rls_lane #(
   logic signed [23:0] x_any [12];
   logic signed [23:0] v_any [12];
   logic signed [23:0] v_own [OWN];
+  logic signed [23:0] h_high [OWN];
+  logic signed [23:0] h_low [OWN];
 
   for (genvar i = 0; i < 12; i++) begin : g_broadcast
     assign x_any[i] = {{8{x_lag[16*i+15]}}, x_lag[16*i +: 16]};
@@ -92,6 +99,8 @@ module irc_rls_lane #(
   for (genvar j = 0; j < OWN; j++) begin : g_own
     assign x_own[j] = x_any[LANE + MULTIPLIERS*j];
     assign v_own[j] = {acc_high[j][5:0], acc_low[j][21:4]};
+    assign h_high[j] = {acc_high[j], acc_low[j][21:12]};
+    assign h_low[j] = {16'd0, acc_low[j][11:4]};
     assign v_out[24*j +: 24] = {acc_high[j][5:0], acc_low[j][21:4]};
     assign w_out[24*j +: 24] = weight[j];
   end
@@ -150,8 +159,9 @@ module irc_rls_lane #(
   );
 
   // operand select
-  // every product that is summed is taken >>> 8; x enters doubled off the
-  // diagonal and scaled by 2^8 for the error and x'h products
+  // products that are summed are taken >>> 8, except the high half of x'h;
+  // x enters doubled off the diagonal and scaled by 2^8 for the error and
+  // x'h products
   always_comb begin
     operand_a = scalar_a;
     operand_b = scalar_b;
@@ -170,7 +180,11 @@ module irc_rls_lane #(
         operand_b = x_own[op_slot] <<< 8;
       end
       OP_XV: begin
-        operand_a = v_own[op_slot];
+        operand_a = h_high[op_slot];
+        operand_b = x_own[op_slot] <<< 8;
+      end
+      OP_XV_LOW: begin
+        operand_a = h_low[op_slot];
         operand_b = x_own[op_slot] <<< 8;
       end
       OP_GAIN: begin
@@ -226,6 +240,7 @@ module irc_rls_lane #(
         tag_slot[i] <= '0;
       end
       tree_enable <= 1'b0;
+      tree_full <= 1'b0;
       tree_hit <= 1'b0;
       acc_select <= '0;
     end else begin
@@ -235,7 +250,9 @@ module irc_rls_lane #(
         tag_kind[i] <= tag_kind[i-1];
         tag_slot[i] <= tag_slot[i-1];
       end
-      tree_enable <= (tag_kind[1] == OP_PASS_A) || (tag_kind[1] == OP_ERROR) || (tag_kind[1] == OP_XV);
+      tree_enable <= (tag_kind[1] == OP_PASS_A) || (tag_kind[1] == OP_ERROR) || (tag_kind[1] == OP_XV)
+                  || (tag_kind[1] == OP_XV_LOW);
+      tree_full <= tag_kind[1] == OP_XV;
       tree_hit <= tree_select != '0;
       for (int j = 0; j < 3; j++) begin
         acc_select[j] <= tree_select[j] || ((tag_kind[1] == OP_PASS_B) && (tag_slot[1] == 2'(j)));
@@ -243,7 +260,21 @@ module irc_rls_lane #(
     end
   end
 
-  assign tree_term = tree_enable ? 44'(product >>> 8) : '0;
+  // the high half of x'h carries the 2^8 of its operand, so its product is not scaled
+  assign tree_term = !tree_enable ? 48'sd0 : tree_full ? product : (product >>> 8);
+
+  // diagonal entries of 1,024 or more, seen in pass a
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      large_seen <= 1'b0;
+    end else if (op == OP_PASS_A && head_diag && head[23:22] == 2'b01) begin
+      large_seen <= 1'b1;
+    end else if (acc_clear) begin
+      large_seen <= 1'b0;
+    end
+  end
+
+  assign q_large = large_seen || (op == OP_PASS_A && head_diag && head[23:22] == 2'b01);
 
   // accumulators
   // each sum keeps the carry out of its low half for the next addition,
@@ -277,6 +308,9 @@ module irc_rls_lane #(
         acc_low[j] <= '0;
         acc_carry[j] <= '0;
         acc_high[j] <= '0;
+      end else if (acc_resolve) begin
+        acc_carry[j] <= '0;
+        acc_high[j] <= acc_high[j] + 14'(acc_carry[j]);
       end else if (acc_saturate) begin
         logic signed [35:0] resolved;
         logic signed [23:0] limited;

@@ -9,6 +9,7 @@ module irc_st_filter (
   input  logic [3:0]   rd_tag,
   input  logic [15:0]  rd_i,
   input  logic [15:0]  rd_q,
+  input  logic [1:0]   x_shift,
   input  logic [287:0] w,
   output logic [191:0] x_lag,
   output logic [15:0]  y,
@@ -82,7 +83,7 @@ module irc_st_filter (
         if (window_load[k][a]) begin
           window[k][a][0] <= window[k][a][1];
           window[k][a][1] <= window[k][a][2];
-          window[k][a][2] <= {rd_i, rd_q};
+          window[k][a][2] <= {16'($signed(rd_i) >>> x_shift), 16'($signed(rd_q) >>> x_shift)};
         end
       end
     end

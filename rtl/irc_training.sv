@@ -11,6 +11,7 @@ module irc_training (
   input  logic [15:0] rd_q,
   output logic [3:0]  level_shift,
   output logic        level_shift_valid,
+  output logic [1:0]  x_shift,
   output logic [11:0] level_status,
   output logic [63:0] h,
   output logic        h_valid
@@ -37,7 +38,7 @@ module irc_training (
   logic [15:0] magnitude_i;
   logic [15:0] magnitude_q;
   logic [15:0] magnitude_seen;
-  logic [8:0]  level_seen;
+  logic [10:0] level_seen;
   logic [3:0]  shift;
   logic [4:0]  corr_count;
   logic [25:0] midamble_code;
@@ -100,7 +101,7 @@ module irc_training (
     end else if (level_start) begin
       level_seen <= '0;
     end else if (level_read) begin
-      level_seen <= level_seen | {|magnitude_seen[15:12], magnitude_seen[11:4]};
+      level_seen <= level_seen | {|magnitude_seen[15:14], |magnitude_seen[15:13], |magnitude_seen[15:12], magnitude_seen[11:4]};
     end
   end
 
@@ -128,6 +129,15 @@ module irc_training (
       end else if (level_done) begin
         level_shift <= shift;
       end
+    end
+  end
+
+  // regressor shift for levels above 2^13
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_shift <= '0;
+    end else if (level_done) begin
+      x_shift <= level_seen[10] ? 2'd2 : level_seen[9] ? 2'd1 : 2'd0;
     end
   end
 

@@ -8,6 +8,7 @@ from irc.st_filter import filter_output
 from irc.st_filter import x_vector
 from irc.training import channel_estimate
 from irc.training import level_shift
+from irc.training import regressor_shift
 from irc.trellis import Trellis
 from irc.tsc import TSC
 
@@ -66,6 +67,7 @@ class Burst:
         self.errors = []
         self.residual = 0
         self.shift = 0
+        self.x_shift = 0
         self.h = [0] * 4
 
     def read(self, read, sh):
@@ -75,7 +77,7 @@ class Burst:
     def windows(self, reads):
         main = [self.read(read, self.shift) for read in reads if read[1] == "main"]
         lag = [self.read(read, self.shift) for read in reads if read[1] == "lag"]
-        return x_vector(main), x_vector(lag)
+        return [v >> self.x_shift for v in x_vector(main)], [v >> self.x_shift for v in x_vector(lag)]
 
     def update(self, n, x_lag, d):
         e = self.rls.update(x_lag, d, self.lam)
@@ -91,6 +93,7 @@ class Burst:
             for read in reads:
                 values.extend(self.read(read, 0))
             self.shift = level_shift(values)
+            self.x_shift = regressor_shift(values)
         elif phase == schedule.CORR:
             r19 = [self.read(read, self.shift)[0] for read in reads]
             self.h = channel_estimate(r19, self.tsc)

@@ -12,6 +12,9 @@ ORIENTATION = {
 
 FRAC_Q = 12
 Q0 = 256
+# an update whose Q holds a diagonal entry of 1,024 or more does not forget
+Q_LIMIT = 1 << 22
+LAMBDA_ONE = 1 << 16
 W0_INDEX = 1
 W0 = 1 << 20
 
@@ -63,7 +66,7 @@ def schedule(multipliers):
     error_start = pass_a + 4 - own_count
     h_saturate = pass_a + 4
     xv_start = pass_a + 5
-    beta = xv_start + own_count + 5
+    beta = xv_start + 2 * own_count + 5
     seed = beta + 3
     newton = [seed + 2, seed + 6, seed + 10]
     recip_ready = seed + 14
@@ -71,7 +74,7 @@ def schedule(multipliers):
     helper_b = min((lane for lane in range(m) if lane != helper_a),
                    key=lambda lane: (depth[lane], lane))
     holes = {helper_a: {newton[0], newton[1]}, helper_b: {newton[1], newton[2]}}
-    pass_b = xv_start + own_count
+    pass_b = xv_start + 2 * own_count
     lane_end = []
     for lane in range(m):
         step = pass_b
@@ -133,6 +136,8 @@ class Rls:
         q = self.q
 
         # decay and renormalization
+        if any(q[(i, i)] >= Q_LIMIT for i in range(TAPS)):
+            lam = LAMBDA_ONE
         decay = (lam * self.sinv) >> 16
         renorm = decay <= 1 << 21
         sinv_next = decay << 1 if renorm else decay
@@ -144,11 +149,10 @@ class Rls:
             shift = 8 if own == other else 7
             h[other] += (value * x[own]) >> shift
             b[own] += (value * x[other]) >> shift
-        h = [sat(value >> 4, 24) for value in h]
-        v = [sat(((h[i] << 4) + b[i]) >> 4, 24) for i in range(TAPS)]
+        v = [sat((h[i] + b[i]) >> 4, 24) for i in range(TAPS)]
 
-        # beta and reciprocal
-        xv = sum(x[i] * h[i] for i in range(TAPS))
+        # beta and reciprocal, on the full pass-a sums
+        xv = sum(x[i] * (h[i] >> 4) for i in range(TAPS))
         beta = (decay << 9) + (2 * xv if xv > 0 else 0)
         beta = max(beta, 1 << 22)
         top = beta.bit_length() - 1

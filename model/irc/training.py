@@ -14,6 +14,11 @@ def level_shift(values):
     return min(max(12 - msb(largest), 0), 8)
 
 
+def regressor_shift(values):
+    largest = max((abs(v) for v in values), default=0)
+    return min(max(msb(largest) - 12, 0), 2)
+
+
 def midamble_symbol(tsc, n):
     return 1 - 2 * TSC[tsc][n - 61]
 

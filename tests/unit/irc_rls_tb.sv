@@ -25,7 +25,7 @@ module irc_rls_tb;
   irc_rls #(.RLS_MULTIPLIERS(RLS_MULTIPLIERS)) dut (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .seq_phase (seq_phase), .seq_slot (seq_slot), .seq_cycle (seq_cycle), .seq_symbol (seq_symbol),
-    .update_enable (update_enable), .seed (seed), .lambda (lambda), .x_lag (x_lag),
+    .update_enable (update_enable), .seed (seed), .abandon (1'b0), .lambda (lambda), .x_lag (x_lag),
     .d (d), .d_valid (d_valid), .w (w), .e_out (e_out), .e_valid (e_valid),
     .update_busy (update_busy), .update_done (update_done)
   );
