@@ -330,6 +330,14 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# bursts with a wrong decision by LAMBDA and noise, model and floating-point RLS; a record, not a test
+.PHONY: sweep
+sweep:
+	mkdir -p $(BUILD)/sweep
+	$(PYTHON) model/sweep_bursts.py > $(BUILD)/sweep/model.txt
+	$(PYTHON) model/sweep_bursts.py --float > $(BUILD)/sweep/float.txt
+	cat $(BUILD)/sweep/model.txt $(BUILD)/sweep/float.txt
+
 unit-test: unit-buffer unit-training unit-trellis unit-rls unit-axi
 
 unit-buffer:
