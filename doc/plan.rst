@@ -318,8 +318,8 @@ stronger burst is left unshifted.
 
 The regressor shift is xs = msb(L) - 12, limited to 0 to 2, and takes its
 value with sh. The filter input register stores every window sample as
-sample >>> xs, so the filter and the RLS see samples below 2^13 for every
-burst level, and the weights absorb the factor 2^xs.
+sample >>> xs, so the filter and the RLS see a midamble peak of at most 2^13
+for every burst level, and the weights absorb the factor 2^xs.
 
 The channel estimate correlates the main-antenna I of the shifted samples 66
 to 84 with the 16 midamble symbols c(66) to c(81), using additions and
@@ -468,7 +468,7 @@ one update is:
    * - Weights
      - w = w + g e
    * - Covariance
-     - Q = Q - g v'
+     - Q = Q - g v', or Q = Q / 2 with g = 0 when an element of v saturated
    * - Scalar
      - sinv = decay. When decay falls to 1/2 or below, sinv = 2 decay and
        every entry of Q is doubled at its write-back.
@@ -479,9 +479,17 @@ enough. In a direction that the regressor barely excites, P grows as
 lambda^-n, which at lambda = 0.9375 is a factor of 2^13 over a burst. An
 update whose Q holds a diagonal entry of 1,024 or more therefore uses lambda
 = 1, which cannot double Q. Every diagonal entry stays below 2,048, and with
-Q positive definite so does every other entry, so Q is never clipped. Such an
-update still reduces P along x, and forgetting resumes once no diagonal entry
-is at the limit. The error uses the current weights, so a run of updates that follows a
+Q positive definite so does every other entry, so Q is never clipped. The
+rule acts on the whole matrix, so once one direction reaches the limit the
+burst is no longer forgotten in any direction until that entry falls below
+it, which in a burst with a silent input can be to its end. The channel
+is taken as fixed within a burst, so decisions do not rely on forgetting to
+track it.
+
+A saturated v would make Q - g v' lose positive definiteness, after which
+x'Q x can turn negative. An update in which any element of v saturates
+therefore sets g to 0, leaving w unchanged, and halves Q instead. P then
+falls by half in every direction and v is back in range after a few updates. The error uses the current weights, so a run of updates that follows a
 sudden change does not apply the same stale error several times.
 
 Banks
@@ -536,8 +544,8 @@ Formats
        signal directions.
    * - x
      - 16 bits, /2^15
-     - Window samples >>> xs, so |x| is below 1/4 at the midamble's peak and
-       Q0 x stays inside v's range
+     - Window samples >>> xs, so |x| is at most 1/4 at the midamble's peak
+       and Q0 x stays inside v's range
    * - Q0
      - 256
      - Seed regularization of a fraction of one sample's x energy, which
@@ -644,7 +652,7 @@ The filter reads w in cycles 17 to 28, so w is written only after cycle 36.
      - 88
 
 At M = 4 the update ends 5 cycles before its deadline and the weights are
-written 22 cycles before the filter next reads them. The reciprocal chain has
+written 26 cycles before the filter next reads them. The reciprocal chain has
 3 spare cycles at M = 4, and at M = 5 and 6 it sets the start of the gain
 step. Two assertions in ``irc_rls`` check that no update starts while another
 or a seed is running, and that no update runs past cycle 16 of the next slot.

@@ -417,6 +417,7 @@ module irc_rls #(
   // lanes
   logic signed [47:0] tree_term [M];
   logic [M-1:0]       q_large;
+  logic [M-1:0]       v_clipped;
   logic signed [47:0] product [M];
   logic [287:0]       v_all;
   logic [24:0]        tree_low;
@@ -467,6 +468,8 @@ module irc_rls #(
       .tree_high    (tree_high[13:0]),
       .tree_term    (tree_term[l]),
       .q_large      (q_large[l]),
+      .v_clipped    (v_clipped[l]),
+      .keep         (|v_clipped),
       .product      (product[l]),
       .v_out        (v_lane),
       .w_out        (w_lane)

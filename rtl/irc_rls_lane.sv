@@ -31,6 +31,8 @@ module irc_rls_lane #(
   input  logic [13:0]            tree_high,
   output logic signed [47:0]     tree_term,
   output logic                   q_large,
+  output logic                   v_clipped,
+  input  logic                   keep,
   output logic signed [47:0]     product,
   output logic [24*OWN-1:0]      v_out,
   output logic [24*OWN-1:0]      w_out
@@ -74,6 +76,7 @@ module irc_rls_lane #(
   logic               tree_enable;
   logic               tree_full;
   logic               large_seen;
+  logic               clip_now;
   logic               tree_hit;
   logic [2:0]         acc_select;
   logic [4:0]         gain_shift;
@@ -130,9 +133,10 @@ module irc_rls_lane #(
   end
 
   // bank
+  // an update whose v left its range halves Q instead
   always_comb begin
     logic signed [23:0] updated;
-    updated = sat24(product >>> 20);
+    updated = keep ? sat24(product >>> 21) : sat24(product >>> 20);
     write_back = renorm ? sat24(48'(updated) <<< 1) : updated;
   end
 
@@ -327,6 +331,28 @@ module irc_rls_lane #(
     end
   end
 
+  // v out of range at its saturation
+  always_comb begin
+    clip_now = 1'b0;
+    for (int j = 0; j < OWN; j++) begin
+      logic signed [35:0] resolved;
+      resolved = {acc_high[j] + 14'(acc_carry[j]), acc_low[j]};
+      if (resolved[35:27] != '0 && resolved[35:27] != '1) begin
+        clip_now = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_clipped <= 1'b0;
+    end else if (acc_clear) begin
+      v_clipped <= 1'b0;
+    end else if (acc_saturate && clip_now) begin
+      v_clipped <= 1'b1;
+    end
+  end
+
   // gains
   // each lane keeps its own copy of the shift, passed on to the next lane
   always_ff @(posedge clk) begin
@@ -337,7 +363,7 @@ module irc_rls_lane #(
 
   always_ff @(posedge clk) begin
     if (tag_kind[2] == OP_GAIN) begin
-      gain[tag_slot[2]] <= sat24(48'(signed'(product[47:13]) >>> gain_shift));
+      gain[tag_slot[2]] <= keep ? 24'sd0 : sat24(48'(signed'(product[47:13]) >>> gain_shift));
     end
   end
 

@@ -149,7 +149,10 @@ class Rls:
             shift = 8 if own == other else 7
             h[other] += (value * x[own]) >> shift
             b[own] += (value * x[other]) >> shift
-        v = [sat((h[i] + b[i]) >> 4, 24) for i in range(TAPS)]
+        full = [(h[i] + b[i]) >> 4 for i in range(TAPS)]
+        v = [sat(value, 24) for value in full]
+        # an update whose v leaves its range halves Q and keeps w
+        clipped = v != full
 
         # beta and reciprocal, on the full pass-a sums
         xv = sum(x[i] * (h[i] >> 4) for i in range(TAPS))
@@ -163,7 +166,7 @@ class Rls:
         p1 = (r0 * ((1 << 22) + (e0 >> 7))) >> 22
         square = (e0 * e0) >> 36
         r2 = (p1 * ((1 << 22) + square)) >> 22
-        g = [sat((r2 * v[i]) >> (top - 9), 24) for i in range(TAPS)]
+        g = [0 if clipped else sat((r2 * v[i]) >> (top - 9), 24) for i in range(TAPS)]
 
         # error with the current weights
         acc = sum(self.w[i] * x[i] for i in range(TAPS))
@@ -172,7 +175,7 @@ class Rls:
         # weights and covariance
         self.w = [sat(((self.w[i] << 11) + g[i] * e) >> 11, 24) for i in range(TAPS)]
         for (own, other), value in q.items():
-            new = sat(((value << 20) - g[own] * v[other]) >> 20, 24)
+            new = sat(((value << 20) - g[own] * v[other]) >> (21 if clipped else 20), 24)
             q[(own, other)] = sat(new * 2, 24) if renorm else new
         self.sinv = sinv_next
         return e
