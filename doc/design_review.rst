@@ -372,3 +372,92 @@ made.
      - The integration notes ask for the reset pins to be released in test
        mode only with both clocks stopped.
      - ``doc/integration.rst``, resets.
+
+RLS formats review
+------------------
+
+The RLS formats were changed after bursts were found that the block
+equalized wrongly at legal settings. The first three rows are those cases,
+worked through the plan's formats. The changed sections of the plan were
+then reviewed against the requirements, which gave the remaining rows.
+``make sweep`` counts the bursts with a wrong decision by LAMBDA and noise
+for the model and for the same receiver with a floating-point RLS, 60 bursts
+a point (record ``runs/rls-formats.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The pass-A sums h were saturated to v's 24 bits. Where large entries
+       of Q cancel in Q x, h leaves that range although Q x does not, so
+       x'Q x, beta, g and Q went wrong. About one noiseless burst in 10 to 40
+       at the default LAMBDA decided wrongly (52 of 348 in one timeslot).
+     - Serious
+     - h keeps the accumulator's 32 bits and x'h is formed exactly from two
+       products per index. Only v saturates, after pass B.
+     - ``make unit-rls`` (h leaves 24 bits on 8 of 470 updates), the bench
+       run ``decisions`` and ``make sweep``.
+   * - Q's 24 bits held a range of 2,048 against a seed of 256. In a
+       direction that the regressor barely excites P grows as lambda^-n, so
+       Q was clipped within a burst at LAMBDA 0xF000 (11 of 12 noiseless
+       bursts wrong) and x'Q x came out negative on 777 of 1,716 updates.
+     - Serious
+     - An update whose Q holds a diagonal entry of 1,024 or more uses
+       lambda = 1. No entry reaches 2,048, so Q is never clipped.
+     - ``make unit-rls`` (the limit acts on 130 of 470 updates), the bench
+       run ``decisions`` at LAMBDA 0xF000 and ``make sweep``.
+   * - A burst whose midamble peaks above 2^13 is not shifted, so with |x|
+       above 1/2 the seed Q0 x already saturated v at the first training
+       update (bursts with taps summing to 20,000 to 29,000).
+     - Serious
+     - Window samples are shifted right by xs = msb(L) - 12, limited to 0 to
+       2, so the midamble's peak is at most 2^13.
+     - The bench run ``decisions`` and ``make sweep``.
+   * - A saturated v makes Q - g v' lose positive definiteness. A clean burst
+       at LAMBDA 0x8000 reaches v = 201 at its third update, and x'Q x turns
+       negative 16 updates later.
+     - Serious
+     - An update in which v saturates sets g to 0, keeps w and halves Q.
+       At 0x8000 the model then fails 0 to 5 bursts of 60 per class against
+       23 to 29 before.
+     - ``make unit-rls`` (v saturates on 10 of 470 updates) and ``make
+       sweep``.
+   * - With xs = 2 the weights carry the factor 4, so their range of 8
+       covers 2 in sample units. Cancelling a strong coherent interferer can
+       need more.
+     - Moderate
+     - None in this release. On strong bursts (taps summing to 12,000) with
+       a co-channel interferer at 0 and 6 dB below, a weight saturates on
+       10 and 20 of 2,860 updates.
+     - Not covered by a test. Listed as a known weakness.
+   * - The lambda = 1 rule acts on the whole matrix. With a silent input it
+       holds from the third to the twenty-third update to the end of the
+       burst, so LAMBDA has no effect on the data symbols.
+     - Moderate
+     - Stated in the plan. The channel is taken as fixed within a burst.
+       Directional forgetting would keep LAMBDA in effect and was not
+       adopted.
+     - ``make sweep``: no LAMBDA from 0xE000 up loses a decision against the
+       floating-point RLS.
+   * - The plan alone does not fix every rounding, table and width needed
+       for a bit-exact model (seed table contents, Newton-Raphson widths,
+       the M = 5 orientation table).
+     - Moderate
+     - The model in ``model/irc/rls.py`` is the bit-exact reference and the
+       RTL is checked against it at every update. The seeds of Q, sinv and
+       w are given in the burst schedule.
+     - ``make unit-rls`` at M = 4, 5 and 6.
+   * - A level of 32,768 gives x = -2^13 exactly, which "below 2^13" did
+       not cover.
+     - Minor
+     - The plan says at most 2^13.
+     - The plan.
+   * - The margin between the last weight write and the next filter read
+       was stated as 22 cycles. It is 26.
+     - Minor
+     - Corrected in the plan.
+     - The plan.
