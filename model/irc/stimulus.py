@@ -9,6 +9,7 @@ PULSE = [0.3, 1.0, 0.3]
 TAPS = 4
 PATHS = 2
 FIRST_SAMPLE = 40
+STREAM = 160
 
 
 def burst_bits(rng, tsc):
@@ -74,11 +75,58 @@ class Burst:
         return data_bits(self.bits)
 
 
+class TapBurst:
+    """Four real streams in the derotated domain, each through its own four taps.
+
+    The main antenna's I taps sum in magnitude to main, or to a value drawn
+    from main when it is a range. Its Q taps sum to 0 to 0.3 of that and each
+    diversity stream's taps to 0.3 to 1 of it.
+    """
+
+    def __init__(self, rng, tsc, main, noise=0.0):
+        self.tsc = tsc
+        self.bits = burst_bits(rng, tsc)
+        if isinstance(main, tuple):
+            main = rng.uniform(*main)
+        self.sums = [main, main * rng.uniform(0, 0.3), main * rng.uniform(0.3, 1), main * rng.uniform(0.3, 1)]
+        self.taps = []
+        for total in self.sums:
+            magnitude = rng.random(TAPS) + 0.05
+            sign = rng.choice([-1, 1], TAPS)
+            self.taps.append(sign * magnitude / magnitude.sum() * total)
+
+        # symbols outside the burst are bit 0
+        c = np.ones(STREAM + TAPS - 1)
+        c[TAPS - 1:TAPS - 1 + SAMPLES] = 1 - 2 * self.bits
+        streams = []
+        for taps in self.taps:
+            r = np.zeros(STREAM)
+            for k, g in enumerate(taps):
+                r += g * c[TAPS - 1 - k:TAPS - 1 - k + STREAM]
+            if noise:
+                r = r + rng.normal(scale=noise, size=STREAM)
+            streams.append(np.round(r).astype(int))
+
+        # rotate back by j^k, so that the block's derotation restores the streams
+        self.samples = []
+        for a in range(ANTENNAS):
+            samples = []
+            for k in range(STREAM):
+                i_value, q_value = int(streams[2 * a][k]), int(streams[2 * a + 1][k])
+                if max(abs(i_value), abs(q_value)) > 32767:
+                    raise ValueError("stream leaves the 16-bit range")
+                samples.append([(i_value, q_value), (-q_value, i_value), (-i_value, -q_value), (q_value, -i_value)][k % 4])
+            self.samples.append(samples)
+
+    def data(self):
+        return data_bits(self.bits)
+
+
 class Timeslot:
-    def __init__(self, rng, tscs, amplitude=2048, ci_db=None, snr_db=30.0):
+    def __init__(self, rng, tscs, amplitude=2048, ci_db=None, snr_db=30.0, bursts=None):
         amplitudes = amplitude if isinstance(amplitude, (list, tuple)) else [amplitude] * CARRIERS
-        self.bursts = [Burst(rng, tscs[c], amplitudes[c], ci_db, snr_db) for c in range(CARRIERS)]
-        self.lengths = {(c, a): SAMPLES for c in range(CARRIERS) for a in range(ANTENNAS)}
+        self.bursts = bursts or [Burst(rng, tscs[c], amplitudes[c], ci_db, snr_db) for c in range(CARRIERS)]
+        self.lengths = {(c, a): len(self.bursts[c].samples[a]) for c in range(CARRIERS) for a in range(ANTENNAS)}
         self.extra = {}
 
     def stream(self, c, a):
