@@ -329,6 +329,7 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_decisions.py
 
 unit-test: unit-buffer unit-training unit-trellis unit-rls unit-axi
 

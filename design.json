@@ -69,7 +69,8 @@
       "+test=overrun",
       "+test=streams",
       "+test=levels",
-      "+test=tsc_change"
+      "+test=tsc_change",
+      "+test=decisions"
     ]
   },
   "spec": "doc/plan.rst",

@@ -113,6 +113,7 @@ module irc_combiner_tb;
   bit    counting = 0;
   int    error_count = 0;
   int    watchdog_edges = 400000;
+  int    case_offset = 0;
   bit    finished = 0;
 
   // reset sources
@@ -247,6 +248,13 @@ module irc_combiner_tb;
   } reset_entry_t;
 
   typedef struct {
+    int t;
+    int carrier;
+    int burst;
+    bit value;
+  } decision_entry_t;
+
+  typedef struct {
     logic [7:0]  address;
     logic [31:0] data;
   } config_entry_t;
@@ -270,8 +278,14 @@ module irc_combiner_tb;
   config_entry_t   config_writes[$];
   timed_write_t    timed_writes[$];
   timed_read_t     timed_reads[$];
+  decision_entry_t decisions[$];
   bit case_loaded = 0;
   int compared_bits = 0;
+  int compared_decisions = 0;
+  int decision_count[8][3];
+  int decision_wrong[8][3];
+  int decision_first[8][3];
+  int decision_smallest[8][3];
   int output_mismatches = 0;
   int case_end_edge = 0;
   bit case_done = 0;
@@ -307,7 +321,9 @@ module irc_combiner_tb;
     config_entry_t c;
     timed_write_t w;
     timed_read_t g;
+    decision_entry_t d;
     int valid;
+    int bit_value;
     int antenna;
     int slot;
     string which;
@@ -346,27 +362,53 @@ module irc_combiner_tb;
       s.antenna = antenna[0];
       s.slot = slot[0];
       last = s.t;
+      s.t += case_offset;
       stimulus.push_back(s);
     end
     $fclose(file);
 
-    // expected
-    file = open_file({folder, "/expected.txt"}, 0);
-    if (file == 0) return 0;
-    line_number = 0;
-    last = -1;
-    while ($fgets(line, file) > 0) begin
-      line_number++;
-      if (skip_line(line)) continue;
-      fields = $sscanf(line, "%d %d %d %d", e.t, e.soft_value, e.carrier, e.burst);
-      if (fields != 4 || e.t <= last) begin
-        report_error($sformatf("%0s/expected.txt line %0d unreadable or out of order", folder, line_number));
-        return 0;
+    // expected, or decisions against the sent bits
+    file = open_file({folder, "/expected.txt"}, 1);
+    if (file != 0) begin
+      line_number = 0;
+      last = -1;
+      while ($fgets(line, file) > 0) begin
+        line_number++;
+        if (skip_line(line)) continue;
+        fields = $sscanf(line, "%d %d %d %d", e.t, e.soft_value, e.carrier, e.burst);
+        if (fields != 4 || e.t <= last) begin
+          report_error($sformatf("%0s/expected.txt line %0d unreadable or out of order", folder, line_number));
+          return 0;
+        end
+        last = e.t;
+        e.t += case_offset;
+        expected.push_back(e);
       end
-      last = e.t;
-      expected.push_back(e);
+      $fclose(file);
     end
-    $fclose(file);
+    file = open_file({folder, "/bits.txt"}, 1);
+    if (file != 0) begin
+      line_number = 0;
+      last = -1;
+      while ($fgets(line, file) > 0) begin
+        line_number++;
+        if (skip_line(line)) continue;
+        fields = $sscanf(line, "%d %d %d %d", d.t, d.carrier, d.burst, bit_value);
+        if (fields != 4 || d.t <= last || d.carrier < 0 || d.carrier > 2 || d.burst < 0 || d.burst > 7 || bit_value < 0 || bit_value > 1) begin
+          report_error($sformatf("%0s/bits.txt line %0d unreadable or out of order", folder, line_number));
+          return 0;
+        end
+        last = d.t;
+        d.t += case_offset;
+        d.value = bit_value[0];
+        decisions.push_back(d);
+      end
+      $fclose(file);
+    end
+    if (expected.size() == 0 && decisions.size() == 0) begin
+      report_error($sformatf("%0s has neither expected.txt nor bits.txt", folder));
+      return 0;
+    end
 
     // resets
     file = open_file({folder, "/resets.txt"}, 1);
@@ -381,6 +423,8 @@ module irc_combiner_tb;
           return 0;
         end
         r.axi = (which == "axi");
+        r.start += case_offset;
+        r.stop += case_offset;
         resets.push_back(r);
       end
       $fclose(file);
@@ -400,6 +444,7 @@ module irc_combiner_tb;
           return 0;
         end
         last = w.t;
+        w.t += case_offset;
         timed_writes.push_back(w);
       end
       $fclose(file);
@@ -419,13 +464,15 @@ module irc_combiner_tb;
           return 0;
         end
         last = g.t;
+        g.t += case_offset;
         timed_reads.push_back(g);
       end
       $fclose(file);
     end
 
-    note($sformatf("case %0s: %0d config writes, %0d stimulus lines, %0d soft bits, %0d resets, %0d timed writes, %0d register reads",
-                   name, config_writes.size(), stimulus.size(), expected.size(), resets.size(), timed_writes.size(), timed_reads.size()));
+    note($sformatf("case %0s: %0d config writes, %0d stimulus lines, %0d soft bits, %0d decisions, %0d resets, %0d timed writes, %0d register reads, from edge %0d",
+                   name, config_writes.size(), stimulus.size(), expected.size(), decisions.size(), resets.size(), timed_writes.size(),
+                   timed_reads.size(), case_offset));
     case_loaded = 1;
     return 1;
   endfunction
@@ -435,6 +482,7 @@ module irc_combiner_tb;
     last = 0;
     if (stimulus.size() > 0 && stimulus[$].t > last) last = stimulus[$].t;
     if (expected.size() > 0 && expected[$].t > last) last = expected[$].t;
+    if (decisions.size() > 0 && decisions[$].t > last) last = decisions[$].t;
     foreach (resets[k]) begin
       if (resets[k].stop > last) last = resets[k].stop;
     end
@@ -453,17 +501,21 @@ module irc_combiner_tb;
   task automatic play_case();
     int stimulus_index;
     int expected_index;
+    int decision_index;
     int t;
     bit expected_valid;
+    bit decision_valid;
     expected_entry_t e;
     stimulus_index = 0;
     expected_index = 0;
+    decision_index = 0;
     case_end_edge = case_last_edge() + 200;
     forever begin
       @(negedge clk);
       t = edge_number;
       if (t >= 0) begin
         expected_valid = expected_index < expected.size() && expected[expected_index].t == t;
+        decision_valid = decision_index < decisions.size() && decisions[decision_index].t == t;
         if (sb_valid === 1'b1) begin
           e.t = t;
           e.soft_value = $signed(sb_soft);
@@ -482,6 +534,9 @@ module irc_combiner_tb;
                        t, e.soft_value, e.carrier, e.burst, sb_valid, $signed(sb_soft), sb_carrier, sb_burst);
             end
           end
+        end else if (decision_valid) begin
+          judge_decision(decisions[decision_index]);
+          decision_index++;
         end else if (sb_valid !== 1'b0) begin
           output_mismatches++;
           if (output_mismatches <= 20) begin
@@ -536,6 +591,59 @@ module irc_combiner_tb;
     end
     note($sformatf("compared %0d soft bits over edges 0..%0d, %0d mismatches", compared_bits, case_end_edge, output_mismatches));
     return output_mismatches == 0 && compared_bits > 0;
+  endfunction
+
+  // a soft bit of 0 decides neither bit, so it counts as wrong
+  function automatic void judge_decision(decision_entry_t d);
+    int value;
+    int count;
+    bit correct;
+    compared_decisions++;
+    value = 0;
+    if (sb_valid !== 1'b1 || sb_carrier != d.carrier[1:0] || sb_burst != d.burst[2:0]) begin
+      output_mismatches++;
+      if (output_mismatches <= 20) begin
+        $display("ERROR: output mismatch at edge %0d: expected a soft bit of carrier %0d burst %0d, got valid %b carrier %0d burst %0d",
+                 d.t, d.carrier, d.burst, sb_valid, sb_carrier, sb_burst);
+      end
+    end else begin
+      value = $signed(sb_soft);
+    end
+    correct = d.value ? value < 0 : value > 0;
+    count = decision_count[d.burst][d.carrier];
+    if (!correct) begin
+      if (decision_wrong[d.burst][d.carrier] == 0) decision_first[d.burst][d.carrier] = count;
+      decision_wrong[d.burst][d.carrier]++;
+    end
+    if (count == 0 || (value < 0 ? -value : value) < decision_smallest[d.burst][d.carrier]) begin
+      decision_smallest[d.burst][d.carrier] = value < 0 ? -value : value;
+    end
+    decision_count[d.burst][d.carrier]++;
+  endfunction
+
+  function automatic void finish_decision_checks();
+    int total;
+    int wrong;
+    string text;
+    if (decisions.size() == 0) report_error("case has no decisions");
+    if (compared_decisions != decisions.size()) report_error($sformatf("judged %0d of %0d decisions", compared_decisions, decisions.size()));
+    if (output_mismatches > 0) report_error($sformatf("%0d output mismatches", output_mismatches));
+    for (int b = 0; b < 8; b++) begin
+      total = 0;
+      wrong = 0;
+      for (int c = 0; c < 3; c++) begin
+        if (decision_count[b][c] == 0) continue;
+        total += decision_count[b][c];
+        wrong += decision_wrong[b][c];
+        text = $sformatf("burst %0d carrier %0d: %0d of %0d decisions wrong", b, c, decision_wrong[b][c], decision_count[b][c]);
+        if (decision_wrong[b][c] > 0) begin
+          report_error($sformatf("%0s, the first at soft bit %0d", text, decision_first[b][c]));
+        end else begin
+          note($sformatf("%0s, smallest soft magnitude %0d", text, decision_smallest[b][c]));
+        end
+      end
+      if (total > 0) note($sformatf("timeslot of burst %0d: %0d of %0d decisions right", b, total - wrong, total));
+    end
   endfunction
 
   // strobe analysis
@@ -1089,7 +1197,7 @@ module irc_combiner_tb;
       end
     end
     write_config();
-    if (edge_number >= 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number));
+    if (edge_number >= case_offset + 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number - case_offset));
     clear_edge = 0;
     foreach (checks[k]) begin
       if (checks[k].t <= edge_number + 4) begin
@@ -1226,7 +1334,7 @@ module irc_combiner_tb;
       play_case();
       begin
         write_config();
-        if (edge_number >= 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number));
+        if (edge_number >= case_offset + 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number - case_offset));
         play_timed_reads();
       end
     join
@@ -1649,7 +1757,7 @@ module irc_combiner_tb;
     int windows;
     windows = 0;
     write_config();
-    if (edge_number >= 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number));
+    if (edge_number >= case_offset + 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number - case_offset));
     foreach (resets[k]) begin
       if (k > 0 && resets[k].start < resets[k - 1].stop + 40) continue;
       if (resets[k].start < edge_number + 8) begin
@@ -1749,7 +1857,7 @@ module irc_combiner_tb;
     int times[$];
     bit defaults;
     write_config();
-    if (edge_number >= 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number));
+    if (edge_number >= case_offset + 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number - case_offset));
     defaults = 1;
     foreach (config_writes[k]) begin
       if (config_writes[k].address == ADDRESS_CTRL && (config_writes[k].data & 32'h1) != 32'h1) defaults = 0;
@@ -1828,7 +1936,7 @@ module irc_combiner_tb;
       play_case();
       begin
         write_config();
-        if (edge_number >= 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number));
+        if (edge_number >= case_offset + 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number - case_offset));
         play_timed_writes();
       end
     join
@@ -1850,14 +1958,68 @@ module irc_combiner_tb;
     void'(finish_case_checks());
   endtask
 
-  initial begin
-    bit known;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if ($value$plusargs("cases=%s", case_root)) begin
+  // decisions against the sent bits
+  task automatic run_decisions();
+    if (!load_case("decisions")) return;
+    timed_reads_not_played();
+    if (expected.size() > 0) report_error("decisions case carries bit-exact soft bits");
+    analyse_strobes();
+    watchdog_edges = case_last_edge() + 20000;
+    fork
+      play_case();
+      begin
+        write_config();
+        if (edge_number >= case_offset + 199) report_error($sformatf("configuration writes ended at edge %0d, after edge 199", edge_number - case_offset));
+        play_timed_writes();
+      end
+    join
+    finish_decision_checks();
+    read_check(ADDRESS_STATUS, 32'h0, OKAY, " (after the decisions)");
+  endtask
+
+  // tests of one run, in order, with both resets between them
+  task automatic restart_block();
+    axi_drop();
+    drive_idle();
+    axi_wait_pre();
+    core_reset_bench = 1;
+    axi_reset_bench = 1;
+    repeat (8) @(negedge clk);
+    #(period_ns / 8.0);
+    core_reset_bench = 0;
+    repeat (8) @(negedge clk);
+    #(period_ns / 8.0);
+    axi_reset_bench = 0;
+
+    stimulus.delete();
+    expected.delete();
+    observed.delete();
+    resets.delete();
+    config_writes.delete();
+    timed_writes.delete();
+    timed_reads.delete();
+    decisions.delete();
+    strobes.delete();
+    checks.delete();
+    events.delete();
+    case_loaded = 0;
+    compared_bits = 0;
+    compared_decisions = 0;
+    output_mismatches = 0;
+    case_end_edge = 0;
+    case_done = 0;
+    foreach (decision_count[b, c]) begin
+      decision_count[b][c] = 0;
+      decision_wrong[b][c] = 0;
+      decision_first[b][c] = 0;
+      decision_smallest[b][c] = 0;
     end
-    initial_reset();
+    case_offset = edge_number + 1;
+  endtask
+
+  task automatic run_test(input string name, output bit known);
     known = 1;
-    case (test_name)
+    case (name)
       "workload": run_workload();
       "regs": run_regs();
       "w1c": run_w1c();
@@ -1869,9 +2031,35 @@ module irc_combiner_tb;
       "streams": run_status_case("streams");
       "levels": run_levels();
       "tsc_change": run_tsc_change();
+      "decisions": run_decisions();
       default: known = 0;
     endcase
-    if (!known) report_error($sformatf("unknown test '%0s'", test_name));
+  endtask
+
+  initial begin
+    bit known;
+    string names[$];
+    int first;
+    int errors;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if ($value$plusargs("cases=%s", case_root)) begin
+    end
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    initial_reset();
+    foreach (names[k]) begin
+      if (k > 0) restart_block();
+      errors = error_count;
+      if (names.size() > 1) note($sformatf("test %0s from edge %0d", names[k], case_offset));
+      run_test(names[k], known);
+      if (!known) report_error($sformatf("unknown test '%0s'", names[k]));
+      if (names.size() > 1) note($sformatf("test %0s: %0d errors", names[k], error_count - errors));
+    end
     finished = 1;
     if (error_count == 0) begin
       note($sformatf("soft-bit outputs held at %0d edges, %0d registers.txt reads", hold_checks, timed_read_checks));
