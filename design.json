@@ -70,7 +70,7 @@
       "+test=streams",
       "+test=levels",
       "+test=tsc_change",
-      "+test=decisions"
+      "+test=decisions,overrun_residual"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,7 +6,9 @@ import numpy as np
 from irc import schedule
 from irc.combiner import Combiner
 from irc.combiner import write_edge
+from irc.stimulus import ANTENNAS
 from irc.stimulus import CARRIERS
+from irc.stimulus import STREAM
 from irc.stimulus import Timeslot
 from irc.stimulus import merge
 from irc.stimulus import place
@@ -36,11 +38,30 @@ def tsc_register(tscs):
     return sum(code << (4 * c) for c, code in enumerate(tscs))
 
 
+class Samples:
+    def __init__(self, samples):
+        self.samples = samples
+
+
+def sample_timeslot(rng, bits):
+    """every stream of 160 random samples of the given width, or of zeros for width 0"""
+    bursts = []
+    for _ in range(CARRIERS):
+        if bits:
+            limit = 1 << (bits - 1)
+            streams = [[(int(i), int(q)) for i, q in rng.integers(-limit, limit, (STREAM, 2))] for _ in range(ANTENNAS)]
+        else:
+            streams = [[(0, 0)] * STREAM for _ in range(ANTENNAS)]
+        bursts.append(Samples(streams))
+    return Timeslot(None, None, bursts=bursts)
+
+
 class Case:
-    def __init__(self, name, seed, writes=(), note="", registers=False):
+    def __init__(self, name, seed, writes=(), note="", registers=False, margin=MARGIN):
         self.name = name
         self.registers = registers
         self.note = note
+        self.margin = margin
         self.rng = np.random.default_rng(seed)
         self.writes = list(writes)
         self.lines = []
@@ -48,6 +69,7 @@ class Case:
         self.timed = []
         self.received = []
         self.strobes = []
+        self.reads = []
 
     def strobe(self, edge, cycles=1):
         self.lines += strobe(edge, cycles)
@@ -78,6 +100,9 @@ class Case:
     def write_at(self, t, address, data):
         self.timed.append((t, address, data))
 
+    def read_at(self, t, address):
+        self.reads.append((t, address))
+
     def stimulus(self):
         return merge(self.lines)
 
@@ -93,7 +118,7 @@ def check_margins(case, model):
         for c in range(CARRIERS):
             for j in range(schedule.SOFT_BITS):
                 edge = schedule.soft_edge(timeslot.edge, c, j)
-                if abs(edge - cut) < MARGIN:
+                if abs(edge - cut) < case.margin:
                     raise ValueError("%s: soft bit at %d near cut %d" % (case.name, edge, cut))
 
 
@@ -161,6 +186,16 @@ def register_reads(case, model):
             continue
         for k, (address, value) in enumerate(register_values(changes, t)):
             reads.append((t + k * READ_SPACING, address, value))
+
+    # reads that the case asks for, clear of every change of their register
+    for t, address in case.reads:
+        for edge, kind, c, _ in changes:
+            register = LEVEL if kind == "level" else RESIDUAL[c]
+            if abs(edge - t) < READ_MARGIN and (register == address or kind == "clear"):
+                raise ValueError("%s: read at %d near a change at %d" % (case.name, t, edge))
+        if any(abs(read[0] - t) < READ_SPACING for read in reads):
+            raise ValueError("%s: read at %d near another read" % (case.name, t))
+        reads.append((t, address, dict(register_values(changes, t))[address]))
     return sorted(reads)
 
 
@@ -304,9 +339,35 @@ def tsc_change():
     return case
 
 
+def overrun_residual():
+    # the first overrun's cut lies 37 edges before the next soft bit
+    case = Case("overrun_residual", 109, [(0x04, 1), (0x08, 0xFAE1)],
+                "random and all-zero timeslots in turn, each zero timeslot processed from an overrun strobe in an update slot",
+                registers=True, margin=30)
+    first = FIRST_STROBE
+    second = first + schedule.STROBE_GUARD
+    # cycle 40 of LEFT slot 40 in carrier 2, and cycle 25 of RIGHT slot 120 in carrier 1
+    third = schedule.cycle_edge(second, 2, 40, 40)
+    fourth = third + schedule.TIMESLOT
+    fifth = schedule.cycle_edge(fourth, 1, 120, 25)
+    edges = [first, second, third, fourth, fifth]
+    for edge in edges:
+        case.strobe(edge)
+    case.receive(sample_timeslot(case.rng, 14), first, second - MARGIN, 20)
+    case.receive(sample_timeslot(case.rng, 0), second, third - MARGIN, 20)
+    case.receive(sample_timeslot(case.rng, 14), third, fourth - MARGIN, 20)
+    case.receive(sample_timeslot(case.rng, 0), fourth, fifth - MARGIN, 20)
+
+    # RESIDUAL0 once the zero timeslot's carrier 0 has ended
+    for edge in (third, fifth):
+        case.read_at(schedule.cycle_edge(edge, 1, 0, 0) + 400, RESIDUAL[0])
+    return case
+
+
 def all_cases():
     return [workload(), streams(), strobes(), overrun(), levels(),
-            reset_case("reset_core", 106, False), reset_case("reset_both", 107, True), tsc_change()]
+            reset_case("reset_core", 106, False), reset_case("reset_both", 107, True), tsc_change(),
+            overrun_residual()]
 
 
 def write_case(case, directory):

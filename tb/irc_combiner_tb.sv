@@ -1977,6 +1977,16 @@ module irc_combiner_tb;
     read_check(ADDRESS_STATUS, 32'h0, OKAY, " (after the decisions)");
   endtask
 
+  // RESIDUAL of zero bursts processed from an overrun
+  task automatic run_overrun_residual();
+    int reads;
+    reads = timed_read_checks;
+    play_with_monitor("overrun_residual", 0);
+    if (timed_reads.size() == 0 || timed_read_checks - reads != timed_reads.size()) begin
+      report_error($sformatf("%0d of %0d registers.txt reads done", timed_read_checks - reads, timed_reads.size()));
+    end
+  endtask
+
   // tests of one run, in order, with both resets between them
   task automatic restart_block();
     axi_drop();
@@ -2032,6 +2042,7 @@ module irc_combiner_tb;
       "levels": run_levels();
       "tsc_change": run_tsc_change();
       "decisions": run_decisions();
+      "overrun_residual": run_overrun_residual();
       default: known = 0;
     endcase
   endtask
