@@ -1987,6 +1987,138 @@ module irc_combiner_tb;
     end
   endtask
 
+  // status access with rst_n falling in the clk cycle before its handshake
+  task automatic wait_after_edge(input int target);
+    do begin
+      @(posedge clk);
+      #1;
+    end while (edge_number < target);
+  endtask
+
+  task automatic status_access(input bit write, input int start, input int fall, input int release_edge,
+                               output int handshake, output int response_edge, output int first_valid,
+                               output logic [31:0] data, output logic [1:0] response);
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
+    handshake = -1;
+    response_edge = -1;
+    first_valid = -1;
+    data = 'x;
+    response = 2'bxx;
+    fork
+      if (fall >= 0) begin
+        wait_after_edge(fall);
+        core_reset_bench = 1;
+        wait_after_edge(release_edge);
+        core_reset_bench = 0;
+      end
+      begin
+        wait_after_edge(start);
+        if (write) begin
+          s_axi_awaddr = ADDRESS_STATUS;
+          s_axi_awvalid = 1;
+          s_axi_wdata = 32'hF;
+          s_axi_wstrb = 4'hF;
+          s_axi_wvalid = 1;
+          s_axi_bready = 1;
+        end else begin
+          s_axi_araddr = ADDRESS_TS_COUNT;
+          s_axi_arvalid = 1;
+          s_axi_rready = 1;
+        end
+
+        // sample 1 ns before each axi_clk edge, drive 1 ns after it
+        for (int edge_at = start + 2; edge_at <= start + 200; edge_at += 2) begin
+          wait_after_edge(edge_at - 1);
+          #(period_ns - 2.0);
+          address_fire = write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready;
+          data_fire = write ? s_axi_wvalid && s_axi_wready : address_fire;
+          response_fire = write ? s_axi_bvalid && s_axi_bready : s_axi_rvalid && s_axi_rready;
+          if ((write ? s_axi_bvalid : s_axi_rvalid) === 1'b1 && first_valid < 0) first_valid = edge_at - 2;
+          if (response_fire) begin
+            data = s_axi_rdata;
+            response = write ? s_axi_bresp : s_axi_rresp;
+          end
+          wait_after_edge(edge_at);
+          if (address_fire) begin
+            s_axi_awvalid = 0;
+            s_axi_arvalid = 0;
+          end
+          if (data_fire) begin
+            s_axi_wvalid = 0;
+            handshake = edge_at;
+          end
+          if (response_fire) begin
+            response_edge = edge_at;
+            break;
+          end
+        end
+        axi_drop();
+      end
+    join
+  endtask
+
+  task automatic status_access_as_reset_falls(input bit write);
+    int start;
+    int latency;
+    int handshake;
+    int response_edge;
+    int first_valid;
+    int fall;
+    int release_edge;
+    logic [31:0] data;
+    logic [1:0] response;
+    string what;
+    what = write ? "STATUS write" : "TS_COUNT read";
+
+    // handshake latency from an axi_clk edge
+    start = edge_number + 20;
+    start += start % 2;
+    status_access(write, start, -1, -1, handshake, response_edge, first_valid, data, response);
+    latency = handshake - start;
+    note($sformatf("%0s: handshake %0d edges after valid", what, latency));
+    if (handshake < 0 || response !== OKAY) begin
+      report_error($sformatf("%0s with no reset: handshake at edge %0d, response %b", what, handshake, response));
+      return;
+    end
+
+    // old state to lose: count 5 and early_strobe
+    write_check(ADDRESS_TS_LOAD, 32'h5, 4'hF, OKAY);
+    pulse_strobe();
+    wait_edges(100);
+    pulse_strobe();
+    wait_edges(20);
+    read_check(ADDRESS_TS_COUNT, 32'h5, OKAY, " (before the reset)");
+    read_check(ADDRESS_STATUS, STATUS_EARLY, OKAY, " (before the reset)");
+
+    // rst_n low from 1 ns after the edge before the handshake, released after 11 edges
+    start = edge_number + 20;
+    start += start % 2;
+    fall = start + latency - 1;
+    release_edge = fall + 11;
+    status_access(write, start, fall, release_edge, handshake, response_edge, first_valid, data, response);
+    note($sformatf("%0s, edges from valid: rst_n low from 1 ns after edge %0d to 1 ns after edge %0d, handshake at edge %0d, response raised at edge %0d and taken at %0d",
+                   what, fall - start, release_edge - start, handshake - start, first_valid - start, response_edge - start));
+    if (handshake < 0 || response_edge < 0) begin
+      report_error($sformatf("%0s with rst_n falling in the cycle before its handshake: no %0s", what, handshake < 0 ? "handshake" : "response"));
+    end else if (first_valid < release_edge + 2) begin
+      report_error($sformatf("%0s with rst_n falling in the cycle before its handshake: response raised at edge %0d, before the core reset ends at edge %0d (edges from valid)",
+                             what, first_valid - start, release_edge + 2 - start));
+    end
+    if (response !== OKAY || (!write && data !== 32'h0)) begin
+      report_error($sformatf("%0s with rst_n falling in the cycle before its handshake: got 0x%08h response %b, expected 0x00000000 OKAY", what, data, response));
+    end
+    read_check(ADDRESS_TS_COUNT, 32'h0, OKAY, " (after the reset)");
+    read_check(ADDRESS_STATUS, 32'h0, OKAY, " (after the reset)");
+  endtask
+
+  task automatic run_status_reset();
+    watchdog_edges = edge_number + 4000;
+    status_access_as_reset_falls(0);
+    status_access_as_reset_falls(1);
+  endtask
+
   // tests of one run, in order, with both resets between them
   task automatic restart_block();
     axi_drop();
@@ -2043,6 +2175,7 @@ module irc_combiner_tb;
       "tsc_change": run_tsc_change();
       "decisions": run_decisions();
       "overrun_residual": run_overrun_residual();
+      "status_reset": run_status_reset();
       default: known = 0;
     endcase
   endtask
