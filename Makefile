@@ -329,6 +329,7 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_decisions.py
 
 # bursts with a wrong decision by LAMBDA and noise, model and floating-point RLS; a record, not a test
 .PHONY: sweep

@@ -69,7 +69,8 @@
       "+test=overrun",
       "+test=streams",
       "+test=levels",
-      "+test=tsc_change"
+      "+test=tsc_change",
+      "+test=decisions,overrun_residual,status_reset"
     ]
   },
   "spec": "doc/plan.rst",
