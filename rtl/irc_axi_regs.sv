@@ -76,6 +76,7 @@ module irc_axi_regs (
   logic write_go;
 
   // register file
+  logic       axi_rst_n_registered;
   logic       ts_load_pending;
   logic       ts_load_written;
   logic       core_reset_seen;
@@ -212,9 +213,14 @@ module irc_axi_regs (
   assign load_taken = ts_load_taken || (ts_load_taken_late && !ts_load_written);
   assign core_reset_start = core_reset_active && !core_reset_seen;
 
-  // configuration, synchronous reset
+  // reset registered on axi_clk, so every bit that the core reads takes it at the same edge
   always_ff @(posedge axi_clk) begin
-    if (!axi_rst_n_sync) begin
+    axi_rst_n_registered <= axi_rst_n_sync;
+  end
+
+  // configuration
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n_registered) begin
       cfg_enable <= 1'b1;
       cfg_lambda <= 16'hFAE1;
       tsc0 <= 3'd0;

@@ -41,6 +41,7 @@ module irc_sequencer (
   // the strobe is accepted at E + 2, counters start at E + S0
   localparam logic [2:0] START_WAIT = 3'(S0 - 3);
 
+  logic        rst_n_registered;
   logic        accept;
   logic        start;
   logic        start_pending;
@@ -59,7 +60,6 @@ module irc_sequencer (
       strobe_accepted <= 1'b0;
       strobe_early <= 1'b0;
       overrun <= 1'b0;
-      ts_load_taken <= 1'b0;
       receiving <= 1'b0;
       rx_parity <= 1'b1;
       proc_parity <= 1'b0;
@@ -68,7 +68,6 @@ module irc_sequencer (
       strobe_accepted <= accept;
       strobe_early <= strobe_rise && !accept;
       overrun <= accept && (proc_active || start_pending);
-      ts_load_taken <= accept && cfg_ts_load_valid;
       if (accept) begin
         receiving <= 1'b1;
         rx_parity <= !rx_parity;
@@ -78,16 +77,24 @@ module irc_sequencer (
     end
   end
 
-  // timeslot count
-  // the axi read path samples it directly, so reset acts on the clock edge
+  // timeslot count and load report
+  // the axi side samples both directly, so their reset is registered on clk and every bit takes it at the same edge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_n_registered <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_registered) begin
       ts_count <= 3'd0;
-    end else if (accept) begin
-      if (cfg_ts_load_valid) begin
-        ts_count <= cfg_ts_load_value;
-      end else if (receiving) begin
-        ts_count <= ts_count + 3'd1;
+      ts_load_taken <= 1'b0;
+    end else begin
+      ts_load_taken <= accept && cfg_ts_load_valid;
+      if (accept) begin
+        if (cfg_ts_load_valid) begin
+          ts_count <= cfg_ts_load_value;
+        end else if (receiving) begin
+          ts_count <= ts_count + 3'd1;
+        end
       end
     end
   end

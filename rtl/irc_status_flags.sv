@@ -21,19 +21,20 @@ module irc_status_flags (
     clear_seen <= clear_toggle;
   end
 
-  // read by axi_clk, synchronous reset
+  // registered view of the core reset, read by axi_clk
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    core_reset_active <= !rst_n;
+  end
+
+  // read by axi_clk, so reset from the registered view and every bit takes it at the same edge
+  always_ff @(posedge clk) begin
+    if (core_reset_active) begin
       flags <= 4'd0;
       ts_load_taken_late <= 1'b0;
     end else begin
       flags <= flag_set | (flags & ~clear);
       ts_load_taken_late <= ts_load_taken;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    core_reset_active <= !rst_n;
   end
 
 endmodule

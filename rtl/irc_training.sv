@@ -39,6 +39,7 @@ module irc_training (
   logic [15:0] magnitude_seen;
   logic [8:0]  level_seen;
   logic [3:0]  shift;
+  logic        rst_n_registered;
   logic [4:0]  corr_count;
   logic [25:0] midamble_code;
   logic [15:0] midamble;
@@ -131,9 +132,14 @@ module irc_training (
     end
   end
 
-  // level status per carrier, reset synchronously since the axi clock domain reads it
+  // level status per carrier
+  // the axi side reads it, so its reset is registered on clk and every bit takes it at the same edge
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    rst_n_registered <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_registered) begin
       level_status <= '0;
     end else if (level_done) begin
       for (int c = 0; c < 3; c++) begin

@@ -63,6 +63,28 @@ module irc_axi_tb;
   logic [15:0] proc_lambda;
   logic [8:0]  proc_tsc;
 
+  // crossing groups as the core side sees them; late_member holds one member at its value from before
+  // an axi reset, as if the reset reached that member's flops an edge after the others
+  localparam int LATE_NONE = 0;
+  localparam int LATE_TOGGLE = 1;
+  localparam int LATE_MASK = 2;
+  localparam int LATE_PENDING = 3;
+  localparam int LATE_VALUE = 4;
+  int          late_member = LATE_NONE;
+  logic        held_toggle;
+  logic [3:0]  held_mask;
+  logic        held_pending;
+  logic [2:0]  held_value;
+  logic        toggle_to_core;
+  logic [3:0]  mask_to_core;
+  logic        pending_to_core;
+  logic [2:0]  value_to_core;
+
+  assign toggle_to_core = late_member == LATE_TOGGLE ? held_toggle : status_clear_toggle;
+  assign mask_to_core = late_member == LATE_MASK ? held_mask : status_clear_mask;
+  assign pending_to_core = late_member == LATE_PENDING ? held_pending : ts_load_valid;
+  assign value_to_core = late_member == LATE_VALUE ? held_value : ts_load_value;
+
   int errors = 0;
   int checks = 0;
   int axi_edges = 0;
@@ -141,8 +163,8 @@ module irc_axi_tb;
     .clk                (clk),
     .rst_n              (rst_n_core),
     .flag_set           (flag_set),
-    .clear_toggle       (status_clear_toggle),
-    .clear_mask         (status_clear_mask),
+    .clear_toggle       (toggle_to_core),
+    .clear_mask         (mask_to_core),
     .ts_load_taken      (ts_load_taken),
     .flags              (flags),
     .ts_load_taken_late (ts_load_taken_late),
@@ -181,8 +203,8 @@ module irc_axi_tb;
       ts_load_taken <= 1'b0;
     end else begin
       ts_load_taken <= 1'b0;
-      if (strobe && ts_load_valid) begin
-        ts_count <= ts_load_value;
+      if (strobe && pending_to_core) begin
+        ts_count <= value_to_core;
         ts_load_taken <= 1'b1;
       end else if (strobe) begin
         ts_count <= ts_count + 3'd1;
@@ -497,6 +519,35 @@ module irc_axi_tb;
     wait (axi_rst_n_sync);
     #1;
     abort = 0;
+  endtask
+
+  // axi reset falling before_edge ns ahead of an axi_clk edge, with one crossing member late: it keeps
+  // its value through the first axi_clk edge after the fall and takes the dut's value just after the next
+  task automatic reset_axi_late(input int member, input realtime before_edge, input bit strobe_after = 0);
+    @(posedge axi_clk);
+    #(25.0 - before_edge);
+    held_toggle = status_clear_toggle;
+    held_mask = status_clear_mask;
+    held_pending = ts_load_valid;
+    held_value = ts_load_value;
+    late_member = member;
+    axi_rst_n = 1'b0;
+    @(posedge axi_clk);
+    if (strobe_after) begin
+      #1;
+      strobe = 1'b1;
+      @(posedge clk);
+      #1;
+      strobe = 1'b0;
+    end
+    @(posedge axi_clk);
+    #1;
+    late_member = LATE_NONE;
+    repeat (3) @(posedge axi_clk);
+    #3;
+    axi_rst_n = 1'b1;
+    wait (axi_rst_n_sync);
+    repeat (2) axi_cycle();
   endtask
 
   logic [31:0] data;
@@ -902,6 +953,35 @@ module irc_axi_tb;
       expect_write($sformatf("sweep %0d write", offset), ADDR_LAMBDA, 32'h2000 + offset, 4'h3);
       check($sformatf("sweep %0d written", offset), cfg_lambda, 16'h2000 + offset);
       expect_write($sformatf("sweep %0d restore", offset), ADDR_LAMBDA, 32'hFAE1, 4'h3);
+    end
+
+    section = "axi reset reaching one member of a crossing group late";
+    for (int member = LATE_TOGGLE; member <= LATE_MASK; member++) begin
+      for (int position = 0; position < 5; position++) begin
+        clear_with_set(4'hF, 4'h0, 0);
+        if (status_clear_toggle) begin
+          expect_write("toggle to zero", ADDR_STATUS, 32'h0, 4'h1);
+        end
+        expect_write("clear of flag 0", ADDR_STATUS, 32'h1, 4'h1);
+        check("toggle and mask before axi reset", {status_clear_toggle, status_clear_mask}, 5'h11);
+        pulse_flags(4'h1);
+        reset_axi_late(member, 1.0 + 5.75 * position);
+        check($sformatf("flag kept, member %0d late, fall %0.2f ns before edge", member, 1.0 + 5.75 * position),
+              flags, 4'h1);
+        expect_read("STATUS after axi reset with a late member", ADDR_STATUS, 32'h1);
+      end
+    end
+    clear_with_set(4'hF, 4'h0, 0);
+    for (int member = LATE_PENDING; member <= LATE_VALUE; member++) begin
+      for (int position = 0; position < 5; position++) begin
+        logic [2:0] count_before;
+        expect_write("TS_LOAD before axi reset", ADDR_TS_LOAD, 32'h7, 4'h1);
+        count_before = ts_count;
+        reset_axi_late(member, 1.0 + 5.75 * position, 1);
+        check($sformatf("count old load or none, member %0d late, fall %0.2f ns before edge", member, 1.0 + 5.75 * position),
+              ts_count == 3'd7 || ts_count == count_before + 3'd1, 1);
+        check("pending clear after axi reset with a late member", ts_load_valid, 0);
+      end
     end
 
     repeat (4) axi_cycle();
