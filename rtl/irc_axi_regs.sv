@@ -67,13 +67,17 @@ module irc_axi_regs (
   // handshake state
   logic read_idle;
   logic read_wait;
+  logic read_check;
   logic read_status;
   logic read_go;
+  logic read_done;
   logic write_idle;
   logic write_accept;
   logic write_wait;
+  logic write_check;
   logic write_status;
   logic write_go;
+  logic write_done;
 
   // register file
   logic       axi_rst_n_registered;
@@ -95,8 +99,8 @@ module irc_axi_regs (
   logic        load_taken;
   logic        core_reset_start;
 
-  assign read_idle = !s_axi_arready && !read_wait && !s_axi_rvalid;
-  assign write_idle = !write_accept && !write_wait && !s_axi_bvalid;
+  assign read_idle = !s_axi_arready && !read_wait && !read_check && !s_axi_rvalid;
+  assign write_idle = !write_accept && !write_wait && !write_check && !s_axi_bvalid;
 
   assign read_status = ar_word_q >= WORD_TS_COUNT && ar_word_q <= WORD_RESIDUAL2;
   assign write_status = aw_word_q >= WORD_TS_COUNT && aw_word_q <= WORD_RESIDUAL2;
@@ -104,6 +108,11 @@ module irc_axi_regs (
   // status words answer only once the core is out of reset
   assign read_go = (s_axi_arready || read_wait) && !(read_status && core_reset_active);
   assign write_go = (write_accept || write_wait) && !(write_status && core_reset_active);
+
+  // core_reset_active reaches axi_clk up to a clk cycle after rst_n falls, so a status access taken at
+  // its handshake answers one cycle later, when the flag covers the handshake edge
+  assign read_done = read_go && !(s_axi_arready && read_status) || read_check && !core_reset_active;
+  assign write_done = write_go && !(write_accept && write_status) || write_check && !core_reset_active;
 
   assign s_axi_awready = write_accept;
   assign s_axi_wready = write_accept;
@@ -137,14 +146,17 @@ module irc_axi_regs (
     if (!axi_rst_n_sync) begin
       s_axi_arready <= 1'b0;
       read_wait <= 1'b0;
+      read_check <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       s_axi_rresp <= RESP_OKAY;
     end else begin
       s_axi_arready <= read_idle && ar_valid_q;
-      read_wait <= (s_axi_arready || read_wait) && !read_go;
+      // a read whose handshake met the start of a core reset samples again after it
+      read_wait <= (s_axi_arready || read_wait) && !read_go || read_check && core_reset_active;
+      read_check <= read_go && s_axi_arready && read_status;
       // rready and bready act on the valid flops directly; a registered copy would let a held ready take one response twice
-      s_axi_rvalid <= read_go || (s_axi_rvalid && !s_axi_rready);
+      s_axi_rvalid <= read_done || (s_axi_rvalid && !s_axi_rready);
       if (read_go) begin
         s_axi_rdata <= read_value;
         s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
@@ -157,12 +169,14 @@ module irc_axi_regs (
     if (!axi_rst_n_sync) begin
       write_accept <= 1'b0;
       write_wait <= 1'b0;
+      write_check <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
       write_accept <= write_idle && aw_valid_q && w_valid_q;
       write_wait <= (write_accept || write_wait) && !write_go;
-      s_axi_bvalid <= write_go || (s_axi_bvalid && !s_axi_bready);
+      write_check <= write_go && write_accept && write_status || write_check && core_reset_active;
+      s_axi_bvalid <= write_done || (s_axi_bvalid && !s_axi_bready);
       if (write_go) begin
         s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
       end

@@ -14,11 +14,14 @@ module irc_status_flags (
   logic [3:0] clear;
 
   // one clk cycle per toggle
-  assign clear = (clear_toggle != clear_seen) ? clear_mask : 4'd0;
+  // a toggle that meets the start of a core reset waits and clears once after it
+  assign clear = (clear_toggle != clear_seen && !core_reset_active) ? clear_mask : 4'd0;
 
-  // no reset: tracking the toggle through a core reset keeps a stale mask from clearing again after it
+  // no reset: a toggle left over from before a core reset must not clear again after it
   always_ff @(posedge clk) begin
-    clear_seen <= clear_toggle;
+    if (!core_reset_active) begin
+      clear_seen <= clear_toggle;
+    end
   end
 
   // registered view of the core reset, read by axi_clk

@@ -554,6 +554,7 @@ module irc_axi_tb;
   logic [1:0]  resp;
   logic [1:0]  resp2;
   int          start_clears;
+  bit          transfer_done;
   realtime     release_time;
   realtime     response_time;
   logic        saved_enable;
@@ -900,6 +901,74 @@ module irc_axi_tb;
       expect_read("first cycle clear", ADDR_STATUS, 32'h4);
       clear_with_set(4'hF, 4'h0, 0);
     end
+
+    section = "status read and write with rst_n falling around the handshake";
+    // rst_n falls 1 ns after the clk edge offset edges from the handshake edge, so offset -1 is the clk cycle
+    // before it. from offset 0 on the access is in flight, and either value may return.
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        string where;
+        int handshake_edge;
+        where = $sformatf("%0s, rst_n after edge %0d", write ? "write" : "read", offset);
+        pulse_flags(4'h5);
+        start_clears = clear_cycles;
+        transfer_done = 0;
+        fork
+          begin
+            if (write) begin
+              axi_write(ADDR_STATUS, 32'h1, 4'h1, resp2);
+            end else begin
+              axi_read(ADDR_STATUS, data, resp);
+            end
+            transfer_done = 1;
+          end
+          begin
+            do begin
+              axi_cycle();
+            end while (!(write ? s_axi_awready : s_axi_arready));
+            handshake_edge = axi_edges + 1;
+            repeat (offset + 2) @(posedge clk);
+            #1;
+            rst_n = 1'b0;
+            repeat (10) begin
+              axi_cycle();
+              if (offset < 0) begin
+                check({"no status response in core reset, ", where}, write ? s_axi_bvalid : s_axi_rvalid, 0);
+              end
+            end
+            if (offset < 0) begin
+              check({"no clear in core reset, ", where}, clear_cycles, start_clears);
+            end
+            rst_n = 1'b1;
+            wait (!core_reset_active);
+            release_time = $realtime;
+            wait ((write ? s_axi_bvalid : s_axi_rvalid) || transfer_done);
+            response_time = $realtime;
+          end
+        join
+        wait_clk(2);
+        check({"handshake edge, ", where}, write ? aw_edge : ar_edge, handshake_edge);
+        if (offset < 0) begin
+          check({"answer at the next axi edge after core reset, ", where},
+                response_time - release_time > 0 && response_time - release_time <= 25.0, 1);
+        end
+        if (write) begin
+          check({"write resp, ", where}, {30'd0, resp2}, {30'd0, OKAY});
+          check({"clear acts once, ", where}, clear_cycles, start_clears + 1);
+          if (offset < 0) begin
+            check({"clear after release, ", where}, last_clear_time > release_time, 1);
+          end
+        end else begin
+          if (offset < 0) begin
+            check({"read value after core reset, ", where}, data, 32'h0);
+          end else begin
+            check({"read value old or new, ", where}, data == 32'h0 || data == 32'h5, 1);
+          end
+          check({"read resp, ", where}, {30'd0, resp}, {30'd0, OKAY});
+        end
+      end
+    end
+    clear_with_set(4'hF, 4'h0, 0);
 
     section = "axi reset alone in the middle of transfers";
     if (!status_clear_toggle) begin
