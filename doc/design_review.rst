@@ -58,10 +58,14 @@ First review
    * - Asserting one domain's reset just before a strobe or clear changed
        the other domain's inputs between edges.
      - Moderate
-     - Every flop whose output crosses to the other clock takes a reset that
-       asserts on its own clock edge. Port handshakes are still cleared
-       asynchronously.
+     - Every flop whose output crosses to the other clock takes its reset
+       from a copy of the synchronizer output registered on its own clock,
+       so all bits of a crossing register take it at the same edge. The
+       ``RESIDUAL`` registers take the synchronizer output directly.
+       Port handshakes are still cleared asynchronously.
      - Bench runs ``reset_core``, ``reset_axi`` and ``reset_both``.
+       ``make unit-axi``, where one member of a crossing group takes the AXI
+       reset an edge late.
    * - A strobe held high for two cycles started two timeslots and threw
        away a whole one.
      - Moderate
@@ -71,9 +75,12 @@ First review
    * - AXI accesses to the core's status were accepted while the core was
        in reset.
      - Moderate
-     - Status accesses wait until the core reset has ended. Configuration
-       registers stay accessible.
-     - Bench run ``reset_core``.
+     - Status accesses wait until the core reset has ended. A status access
+       is answered one ``axi_clk`` cycle after its handshake at the
+       earliest, when ``core_reset_active`` covers the handshake edge.
+       Configuration registers stay accessible.
+     - Bench run ``reset_core``. ``make unit-axi``, with ``rst_n`` falling
+       in each ``clk`` cycle around a status handshake.
    * - The cell value of 76,000 was read as twice the planned size.
      - Not adopted
      - The planned size stays 38,000 placed cells. The value is a ceiling on
