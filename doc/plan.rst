@@ -723,15 +723,15 @@ The AXI domain holds the handshake and the register file. The core copies
 the configuration at strobes and owns the status, which the AXI read path
 reads directly. Every flop whose output crosses to the other clock changes
 only at an edge of its own clock. Its reset comes from a copy of the reset
-synchronizer output registered on that clock (``core_reset_active`` for the
-status flags), so every bit of a crossing register takes the reset at the
-same edge. The ``RESIDUAL`` registers are the exception and take the core
-synchronizer output directly. The AXI side sees the core reset through
-``core_reset_active``, which can rise up to one ``clk`` cycle after ``rst_n``
-falls. A status access is therefore answered one ``axi_clk`` cycle after its
-handshake at the earliest, when that flag covers the handshake edge. The
-setup and hold uncertainty between the two clocks includes the 0.25 ns that
-the integration notes allow between the two clock pins.
+synchronizer output registered on that clock, so every bit of a crossing
+register takes the reset at the same edge. The ``RESIDUAL`` registers are the
+exception and take the core synchronizer output directly. The AXI side sees
+the core reset through ``core_reset_active``, which can rise up to one ``clk``
+cycle after ``rst_n`` falls. A status access is therefore answered one
+``axi_clk`` cycle after its handshake at the earliest, when that flag covers
+the handshake edge. The setup and hold uncertainty between the two clocks
+includes the 0.25 ns that the integration notes allow between the two clock
+pins.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 50
 ns. Every flip-flop is a mux-D scan flop. The clock gates are
