@@ -109,8 +109,8 @@ module irc_axi_regs (
   assign read_go = (s_axi_arready || read_wait) && !(read_status && core_reset_active);
   assign write_go = (write_accept || write_wait) && !(write_status && core_reset_active);
 
-  // core_reset_active reaches axi_clk up to a clk cycle after rst_n falls, so a status access taken at
-  // its handshake answers one cycle later, when the flag covers the handshake edge
+  // core_reset_active rises up to a clk cycle after rst_n falls, so a status access taken at its
+  // handshake answers one axi_clk cycle later, when the flag covers the handshake edge
   assign read_done = read_go && !(s_axi_arready && read_status) || read_check && !core_reset_active;
   assign write_done = write_go && !(write_accept && write_status) || write_check && !core_reset_active;
 
