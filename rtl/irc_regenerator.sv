@@ -195,21 +195,26 @@ module irc_regenerator #(
     end
   end
 
-  // status read from axi_clk, so the reset acts on the clock edge only
+  // status read from axi_clk, so the reset is registered on clk and every bit takes it at the same edge
+  logic        rst_n_registered;
   logic        burst_end;
   logic [31:0] latched;
 
+  always_ff @(posedge clk) begin
+    rst_n_registered <= rst_n;
+  end
+
   assign burst_end = seq_slot == SLOT_LAST && seq_cycle == CYCLE_LAST;
-  assign latched = rst_n ? residual : '0;
+  assign latched = rst_n_registered ? residual : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (burst_end && seq_carrier == 2'd0)) begin
+    if (!rst_n_registered || (burst_end && seq_carrier == 2'd0)) begin
       residual0 <= latched;
     end
-    if (!rst_n || (burst_end && seq_carrier == 2'd1)) begin
+    if (!rst_n_registered || (burst_end && seq_carrier == 2'd1)) begin
       residual1 <= latched;
     end
-    if (!rst_n || (burst_end && seq_carrier == 2'd2)) begin
+    if (!rst_n_registered || (burst_end && seq_carrier == 2'd2)) begin
       residual2 <= latched;
     end
   end

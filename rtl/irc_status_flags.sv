@@ -10,30 +10,36 @@ module irc_status_flags (
   output logic       core_reset_active
 );
 
+  logic       rst_n_registered;
   logic       clear_seen;
   logic [3:0] clear;
 
-  // one clk cycle per toggle
-  assign clear = (clear_toggle != clear_seen) ? clear_mask : 4'd0;
-
-  // no reset: tracking the toggle through a core reset keeps a stale mask from clearing again after it
+  // registered copies of the core reset, kept apart so the one that the axi side reads keeps a light load
   always_ff @(posedge clk) begin
-    clear_seen <= clear_toggle;
+    core_reset_active <= !rst_n;
+    rst_n_registered <= rst_n;
   end
 
-  // read by axi_clk, synchronous reset
+  // one clk cycle per toggle
+  // a toggle that meets the start of a core reset waits and clears once after it
+  assign clear = (clear_toggle != clear_seen && rst_n_registered) ? clear_mask : 4'd0;
+
+  // no reset: a toggle left over from before a core reset must not clear again after it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n_registered) begin
+      clear_seen <= clear_toggle;
+    end
+  end
+
+  // read by axi_clk, so every bit takes the registered reset at the same edge
+  always_ff @(posedge clk) begin
+    if (!rst_n_registered) begin
       flags <= 4'd0;
       ts_load_taken_late <= 1'b0;
     end else begin
       flags <= flag_set | (flags & ~clear);
       ts_load_taken_late <= ts_load_taken;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    core_reset_active <= !rst_n;
   end
 
 endmodule
