@@ -212,6 +212,10 @@ a reset is low.
        The core keeps running with its shadow copies, and takes the register
        defaults from the next strobe on.
 
+``rst_n`` clears the ``sb_*`` register asynchronously, so ``sb_*`` can change
+between ``clk`` edges as ``rst_n`` falls. The decoder must discard the burst
+that was being sent.
+
 The two resets may be asserted and released in any order. After a core reset,
 software should configure ``LAMBDA`` and ``TSC`` and, where the timeslot count
 must match the TDMA frame, write ``TS_LOAD`` before the first strobe. The

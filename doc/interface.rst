@@ -139,8 +139,8 @@ at a fixed edge after the strobe E that starts processing:
 
    T(c, j) = E + \mathrm{SB\_OFFSET} + 14976\,c + 96\,\mathrm{slot}(j)
 
-with slot(j) = 33 + j for j < 58 and slot(j) = 39 + j otherwise. SB_OFFSET is
-given in the plan. No data value moves these edges. Between soft bits,
+with slot(j) = 33 + j for j < 58 and slot(j) = 39 + j otherwise.
+SB_OFFSET is 88. No data value moves these edges. Between soft bits,
 ``sb_soft``, ``sb_carrier`` and ``sb_burst`` hold the values of the last soft
 bit, and a core reset sets them to 0. A burst whose processing
 is abandoned by an overrun stops sending at the accepted strobe, and no
@@ -188,9 +188,9 @@ Every access completes with OKAY unless stated otherwise.
      - ``TS_LOAD``
      - RW
      - 0x00000000
-     - [2:0] value, [31] ``pending`` (read only). A write sets ``pending``,
-       and the next accepted strobe loads the timeslot count with the value
-       and clears ``pending``.
+     - [2:0] value, [31] ``pending`` (read only). A write with ``wstrb[0]``
+       set sets ``pending``, and the next accepted strobe loads the timeslot
+       count with the value and clears ``pending``.
    * - 0x14
      - ``TS_COUNT``
      - RO
@@ -207,7 +207,7 @@ Every access completes with OKAY unless stated otherwise.
      - RO
      - 0x00000000
      - [3:0], [7:4], [11:8] input shift chosen for the last burst of carriers
-       0, 1 and 2
+       0, 1 and 2, also of a burst that an overrun then abandons
    * - 0x20, 0x24, 0x28
      - ``RESIDUAL0`` to ``RESIDUAL2``
      - RO
@@ -216,9 +216,9 @@ Every access completes with OKAY unless stated otherwise.
        carriers 0, 1 and 2, saturating at 2^32 - 1
 
 Unused bits read as zero and ignore writes. ``wstrb`` selects the bytes of RW
-registers. A read of an address that is not in the table returns zero with
-SLVERR. A write to such an address or to a read-only register is ignored and
-answered with SLVERR.
+registers and of a ``STATUS`` clear. Address bits 1:0 are ignored. A read of
+an address that is not in the table returns zero with SLVERR. A write to such
+an address or to a read-only register is ignored and answered with SLVERR.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +232,9 @@ already received keep the settings they were received with.
 Timeslot count
 ~~~~~~~~~~~~~~
 
-After a core reset the count is 0 and no load is pending. The first accepted
+After a core reset the count is 0 and no load is pending. A ``TS_LOAD`` write
+made while ``rst_n`` is low stays pending. For a write at the first
+``axi_clk`` edge after ``rst_n`` falls the outcome is free. The first accepted
 strobe starts reception with count 0, or with the ``TS_LOAD`` value when a load
 is pending. Each later accepted strobe increments the count modulo 8, or loads
 the pending value. ``sb_burst`` of a burst is the count of the timeslot in
@@ -240,6 +242,8 @@ which it was received.
 
 Concurrent requests
 -------------------
+
+A configuration read returns the value at its address handshake.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +304,7 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain, so the logic leaves reset two cycles of its
-clock after the pin rises. The minimum low times cover the synchronizer and
-one more stage. No port accepts a transfer while the logic behind it is in
-reset.
+clock after the pin rises. A strobe can be taken from the third rising ``clk``
+edge after ``rst_n`` rises, and one held high through the release counts as a
+rising edge there. The minimum low times cover the synchronizer and one more
+stage. No port accepts a transfer while the logic behind it is in reset.

@@ -113,8 +113,9 @@ bits 61 to 86 are the 26 bits of the carrier's training sequence code.
    * - 2, 3
      - SEED
      -
-     - Seed Q, s and w. The trellis and regenerator take the channel
-       estimate.
+     - Seed Q with 256 I, sinv with 1, and w with 1.0 on element 1 (main
+       antenna, I, centre tap) and 0 elsewhere. The trellis and regenerator
+       take the channel estimate.
    * - 4 to 26
      - TRAIN
      - 64 to 86
@@ -194,7 +195,8 @@ accepted strobe after reset every rising edge is accepted. An accepted strobe
 that arrives while a burst is in process, or before the first burst has
 started, is an overrun: processing stops in cycle E+2, so soft bits up to edge
 E+2 still leave and none after, and processing of the new timeslot starts at
-edge E+8 if it is enabled.
+edge E+8 if it is enabled. An accepted strobe whose edge comes at most 44,934
+cycles after the edge E that started processing is an overrun.
 
 Burst buffer
 ------------
@@ -352,8 +354,8 @@ bit triple (b(n), b(n-1), b(n-2)), and a branch carries the hypothesis
 
 The 16 hypotheses are built once a burst after the channel estimate, in 33
 cycles on one 18-bit adder. The table holds S_p = floor(s / 128) for the 8
-hypotheses with b(n) = 0, and the hypotheses with b(n) = 1 are their
-negatives.
+hypotheses with b(n) = 0, and each hypothesis with b(n) = 1 is -S_p of the
+entry with all four bits inverted.
 
 Metrics
 ~~~~~~~
@@ -362,7 +364,8 @@ The branch metric is the one's-complement magnitude of floor(y / 128) - S,
 limited to 127. One metric unit is therefore 128 LSB of y. Path metrics are 9
 bits, saturate at 511, and are normalized every symbol by subtracting the
 minimum, so a live state stays at or below 381. The value 511 marks a pruned
-state. The flush symbols 148 to 150 have a branch metric of 0.
+state and is kept through normalization. The flush symbols 148 to 150 have a
+branch metric of 0.
 
 For each state the add-compare-select takes diff = (pm1 + bm1) - (pm0 +
 bm0) and chooses the odd predecessor when diff is negative, so ties keep the

@@ -140,8 +140,8 @@ for net in ("VDD", "VSS"):
 text = header(f"{signoff}/report.json (run {signoff_run}) and signoff/irc_combiner.limits.toml")
 text += table(
     f"Static drop inside the block from the met5 feed points at the typical corner, run ``{signoff_run}``, "
-    f"with each of the {macros} SRAMs counted at {sram_mw:g} mW. These figures are estimates, because the SRAM has no "
-    f"characterized power.",
+    f"with each of the {macros} SRAMs counted at its Liberty power plus {sram_mw:g} mW. These figures are estimates, "
+    f"because the SRAM has no characterized power.",
     [10, 20, 16, 12, 20, 30],
     ["Net", "Block drop", "Limit", "Share", "Left for the chip", "Worst point"],
     power_rows)

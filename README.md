@@ -52,7 +52,7 @@ setup and hold figures are extrapolated past its tables (see Exceptions).
 | Routing and DRC | signals on met1 to met4, clean decks and density | 0 router violations, 0 antenna nets, no overflow at global route; DRC 3 of 3 with the kit's density rules | `clean-46b`, `signoff-clean-46b` |
 | LVS | clean | 10 of 10 items, SRAMs as black boxes | `signoff-clean-46b` |
 | Hand-off views | read back against sign-off within 10 ps | all 36 port groups within 1 ps, setup and hold, both modes, three corners; every SPEF driver of a wire annotated | `release-1.0.1-checks` (1.0's views: up to 0.314 ns optimistic) |
-| Power, IR drop (estimates) | 3% static drop | 115 mW (40 mW of it the SRAMs at 5 mW each); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
+| Power, IR drop (estimates) | 3% static drop | 115 mW (52.4 mW of it the SRAMs, each at its Liberty power plus 5 mW); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
 | Coverage | 90% lines and branches | coverage group 3 of 3; 99.85% lines and 99.04% branches in `signoff-eco4`, with the same RTL and bench | `signoff-clean-46b`, `signoff-eco4` |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 (one equivalent mutant not counted); survivors in Known weaknesses | `signoff-clean-46b`, `mutants-1` |
 | CI | ends at global placement, aim 20 minutes | `make test` passed in a fresh clone with an empty `HOME` in 17 minutes, on a machine shared with a sign-off run; floorplan check and early sign-off pass | `make test` on commits 2eb8a17, 15e00a1 and e102e6c (17 min 36 s, beside a trial flow) |
