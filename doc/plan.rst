@@ -1032,4 +1032,4 @@ every standard-cell area (the band, both gaps and the strips at the row
 ends) and met5 straps across the whole die, joined to the macros' met4 supply
 pins. The grid is fed at the west and east ends of the met5 straps. Static
 drop must stay within 3% of each rail at the typical corner, with each macro
-counted at 5 mW.
+counted at its Liberty power plus 5 mW.
