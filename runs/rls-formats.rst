@@ -85,8 +85,8 @@ Columns are the sum of the main-antenna I taps and the noise in LSB rms.
 Rows 0xF400, 0xFA00 and 0xFC00 are in the script's output and follow their
 neighbours. With the first three fixes alone (model at commit 7596087) the
 0x8000 row was 23, 29, 29, 28 and 25, the fourth fix's cause. At M = 5 and 6
-the same model gave the same counts as at M = 4 before the fourth fix, and
-were not run again after it.
+(``model/sweep_bursts.py --multipliers 5`` and ``6`` at commit 3d48257) the
+counts equal those at M = 4.
 
 The bench run ``decisions,overrun_residual,status_reset`` judges four
 timeslots by their decisions against the sent bits (LAMBDA 0xFAE1 noiseless
