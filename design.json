@@ -70,7 +70,7 @@
       "+test=streams",
       "+test=levels",
       "+test=tsc_change",
-      "+test=decisions,overrun_residual,status_reset"
+      "+test=decisions,overrun_residual,status_reset,clip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,6 +9,7 @@ from irc.combiner import write_edge
 from irc.stimulus import ANTENNAS
 from irc.stimulus import CARRIERS
 from irc.stimulus import STREAM
+from irc.stimulus import TapBurst
 from irc.stimulus import Timeslot
 from irc.stimulus import merge
 from irc.stimulus import place
@@ -364,10 +365,22 @@ def overrun_residual():
     return case
 
 
+def clip():
+    # noiseless bursts at the lowest LAMBDA, where v saturates in every lane
+    case = Case("clip", 110, [(0x04, 1), (0x08, 0x8000)],
+                "three noiseless bursts through four-tap channels at LAMBDA 0x8000, v saturating in every lane")
+    edges = [FIRST_STROBE, FIRST_STROBE + SHORT, FIRST_STROBE + SHORT + schedule.TIMESLOT]
+    for edge in edges:
+        case.strobe(edge)
+    bursts = [TapBurst(np.random.default_rng(seed), 0, (3000, 8000)) for seed in (4, 12, 19)]
+    case.receive(Timeslot(None, None, bursts=bursts), edges[0], edges[1] - MARGIN, 20)
+    return case
+
+
 def all_cases():
     return [workload(), streams(), strobes(), overrun(), levels(),
             reset_case("reset_core", 106, False), reset_case("reset_both", 107, True), tsc_change(),
-            overrun_residual()]
+            overrun_residual(), clip()]
 
 
 def write_case(case, directory):

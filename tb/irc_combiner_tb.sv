@@ -2176,6 +2176,7 @@ module irc_combiner_tb;
       "decisions": run_decisions();
       "overrun_residual": run_overrun_residual();
       "status_reset": run_status_reset();
+      "clip": run_status_case("clip");
       default: known = 0;
     endcase
   endtask
