@@ -16,6 +16,7 @@ module irc_st_filter_tb;
   logic [3:0]   rd_tag;
   logic [15:0]  rd_i;
   logic [15:0]  rd_q;
+  logic [1:0]   x_shift = '0;
   logic [287:0] w;
   logic [191:0] x_lag;
   logic [15:0]  y;

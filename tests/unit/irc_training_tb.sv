@@ -18,6 +18,7 @@ module irc_training_tb;
   logic [15:0] rd_q;
   logic [3:0]  level_shift;
   logic        level_shift_valid;
+  logic [1:0]  x_shift;
   logic [11:0] level_status;
   logic [63:0] h;
   logic        h_valid;
@@ -38,6 +39,7 @@ module irc_training_tb;
   int          corr_values [2 * CORR_READS];
   logic [3:0]  status_expected [3];
   logic [3:0]  shift_expected;
+  logic [1:0]  x_shift_expected;
   logic [63:0] h_expected;
 
   task automatic check(input logic ok, input string what);
@@ -59,6 +61,7 @@ module irc_training_tb;
 
   task automatic check_held();
     check(level_shift == shift_expected, $sformatf("level_shift %0d expected %0d", level_shift, shift_expected));
+    check(x_shift == x_shift_expected, $sformatf("x_shift %0d expected %0d", x_shift, x_shift_expected));
     check(h == h_expected, $sformatf("h %h expected %h", h, h_expected));
     check({status_expected[2], status_expected[1], status_expected[0]} == level_status, "level_status held");
   endtask
@@ -101,6 +104,7 @@ module irc_training_tb;
       end
       if (q == 64) begin
         shift_expected = 4'(case_shift);
+        x_shift_expected = regressor_shift();
         status_expected[case_carrier] = 4'(case_shift);
       end
       if (q >= 64) begin
@@ -134,6 +138,22 @@ module irc_training_tb;
       end
     end
   endtask
+
+  // xs = msb(L) - 12, limited to 0 to 2, from the level reads
+  function automatic logic [1:0] regressor_shift();
+    int largest;
+    int msb;
+    largest = 0;
+    for (int i = 0; i < 2 * LEVEL_READS; i++) begin
+      if (level_values[i] > largest) largest = level_values[i];
+      if (-level_values[i] > largest) largest = -level_values[i];
+    end
+    msb = -1;
+    for (int b = 0; b < 17; b++) begin
+      if (largest >> b != 0) msb = b;
+    end
+    return (msb >= 14) ? 2'd2 : (msb == 13) ? 2'd1 : 2'd0;
+  endfunction
 
   function automatic int read_case();
     int c;
@@ -177,6 +197,7 @@ module irc_training_tb;
     tsc = '0;
     idle_inputs();
     shift_expected = '0;
+    x_shift_expected = '0;
     h_expected = '0;
     for (int i = 0; i < 3; i++) begin
       status_expected[i] = '0;
