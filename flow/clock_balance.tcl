@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
+set ::delay_cell sky130_fd_sc_hd__clkbuf_4
 set_propagated_clock [all_clocks]
 
 proc sta_pin {iterm} {
@@ -28,6 +29,51 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
+}
+
+# clock buffers in series ahead of the loads, until the mean latency of the sinks reaches the target
+# the chain grows at the load end, and the delay of the first buffer sets the count of the rest;
+# a first buffer that overshoots by more than it gains is taken out again
+proc delay_branch {name loads sinks target} {
+  set start [mean_latency $sinks]
+  set added 0
+  lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] - x y
+  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  set step 0.0
+  while {$added < 40} {
+    set now [mean_latency $sinks]
+    if {$added == 1} {
+      set step [expr {$now - $start}]
+      if {$now - $target > $target - $start} {
+        set input [[$first findITerm A] getNet]
+        set output [[$first findITerm X] getNet]
+        foreach load $loads {
+          set iterm [sta::sta_to_db_pin $load]
+          $iterm disconnect
+          $iterm connect $input
+        }
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        set added 0
+        break
+      }
+    }
+    set count [expr {$added == 0 ? 1 : int(floor(($target - $now) / $step + 0.5))}]
+    if {$count <= 0 || ($added == 0 && $target - $now < 0.05)} break
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $loads -location $location \
+        -buffer_name clock_delay_buf -net_name clock_delay_net]
+      if {$added == 0} {
+        set first [sta::sta_to_db_inst $buffer]
+      }
+      incr added
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "clock delay %s: %d buffers, %.3f to %.3f ns, target %.3f ns" $name $added $start [mean_latency $sinks] $target]
+  return $added
 }
 
 # root buffers at the clock pins
@@ -62,134 +108,71 @@ foreach port {clk axi_clk} {
 }
 estimate_parasitics -placement
 
-# tree nets of a clock, below its root buffer
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set output [$inst findITerm X]
-    if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      set nets [concat $nets [tree_nets [$output getNet]]]
+# register groups
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__*dlclkp_* [[$inst getMaster] getName]]} {
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      utl::error FLW 931 "[$inst getName] clocks no register"
     }
+    lappend gates [list $inst $sinks]
+    set gated [concat $gated $sinks]
   }
-  return $nets
 }
-
-# candidate nets for a pin, nearest first, within a radius
-proc near_nets {iterm nets radius} {
-  lassign [$iterm getAvgXY] - x y
-  set found {}
-  foreach net $nets {
-    set distance 1e12
-    foreach other [$net getITerms] {
-      lassign [$other getAvgXY] - ox oy
-      set distance [expr {min($distance, (abs($ox - $x) + abs($oy - $y)) / double($::dbu))}]
-    }
-    if {$distance <= $radius} {
-      lappend found [list $net $distance]
-    }
-  }
-  return [lsort -real -index 1 $found]
+if {![llength $gates]} {
+  utl::error FLW 932 "no clock gate found"
 }
-
-proc driver_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [get_property [sta_pin $iterm] arrival_max_rise]
-    }
-  }
-  return 0.0
+set gated_names [dict create]
+foreach pin $gated {
+  dict set gated_names [get_full_name $pin] 1
 }
-
-# a pin goes on the tree net that leaves its sinks closest to the target
-# candidates are ranked on the driver's arrival plus 0.3 ns/mm of wire, about a met3 wire at
-# ss, with 0.8 ns/mm more as a penalty, since a long stub slows the net's own registers and
-# adds slew at their clock pins; the best three are tried on the tree and measured. A net
-# that already carries an sram takes no second one.
-proc graft {iterm sinks nets target_proc offset} {
-  set ranked {}
-  foreach candidate [near_nets $iterm $nets 800] {
-    lassign $candidate net distance
-    if {[dict exists $::macro_nets $net]} continue
-    set estimate [expr {[driver_arrival $net] + 0.0003 * $distance + $offset}]
-    lappend ranked [list $net [expr {abs($estimate - [$target_proc]) + 0.0008 * $distance}] $distance]
-  }
-  if {![llength $ranked]} {
-    utl::error FLW 940 "no clock tree net within 800 um of [[$iterm getInst] getName]"
-  }
-  set best ""
-  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 2] {
-    lassign $candidate net - distance
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $net
-    estimate_parasitics -placement
-    set error [expr {[mean_latency $sinks] - [$target_proc]}]
-    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-      set best [list $net $error $distance]
-    }
-  }
-  lassign $best net error distance
-  if {[$iterm getNet] ne $net} {
-    $iterm disconnect
-    $iterm connect $net
-    estimate_parasitics -placement
-  }
-  return $best
-}
-
-set flops {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+set ungated {}
+set registers [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-  lappend flops $pin
+  dict set registers [get_full_name [$pin instance]] $pin
+  if {![dict exists $gated_names [get_full_name $pin]]} {
+    lappend ungated $pin
+  }
 }
-set ::ungated $flops
-if {![llength $::ungated]} {
+if {![llength $ungated]} {
   utl::error FLW 933 "no ungated clk register found"
 }
-proc ungated_mean {} {
-  return [mean_latency $::ungated]
-}
-puts [format "ungated clk registers: %d, mean latency %.3f ns" [llength $::ungated] [ungated_mean]]
-set nets [tree_nets [[$root(clk) findITerm X] getNet]]
+set reference [mean_latency $ungated]
+puts [format "ungated clk registers: %d, mean latency %.3f ns" [llength $ungated] $reference]
 
-set ::macro_nets [dict create]
-
-# clock gates at the depth of their registers
-# the branch behind a gate is measured with the gate on the root net first
-set gated {}
-foreach graft $::clock_grafts {
-  lassign $graft kind iterm
-  if {$kind ne "gate"} continue
-  set inst [$iterm getInst]
-  set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-  if {![llength $sinks]} {
-    utl::error FLW 931 "[$inst getName] clocks no register"
+# clock gates against the ungated registers
+foreach gate $gates {
+  lassign $gate inst sinks
+  set pin [sta_pin [$inst findITerm CLK]]
+  if {[mean_latency $sinks] > $reference + 0.05} {
+    utl::warn FLW 934 [format "%s clocks its registers %.3f ns after the ungated ones" [$inst getName] [expr {[mean_latency $sinks] - $reference}]]
   }
-  $iterm connect [lindex $nets 0]
-  estimate_parasitics -placement
-  set branch [expr {[mean_latency $sinks] - [get_property [sta_pin $iterm] arrival_max_rise]}]
-  lassign [graft $iterm $sinks $nets ungated_mean $branch] net error distance
-  puts [format "clock gate %s: branch %.3f ns, on %s %.0f um away, registers %+.3f ns from the ungated mean" \
-    [$inst getName] $branch [$net getName] $distance $error]
-  set gated [concat $gated $sinks]
+  delay_branch [$inst getName] $pin $sinks $reference
 }
-set registers [dict create]
-foreach pin [concat $::ungated $gated] {
-  dict set registers [get_full_name [$pin instance]] $pin
+
+# early leaf nets of the ungated tree
+# only nets earlier than about one delay buffer are taken, since each costs a legalization
+set leaves [dict create]
+foreach pin $ungated {
+  dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+dict for {net pins} $leaves {
+  if {[mean_latency $pins] < $reference - 0.2} {
+    delay_branch $net $pins $pins $reference
+  }
 }
 
 # sram clock pins against the registers that drive and capture their data
-proc exchange_mean {} {
-  return [mean_latency $::exchange]
-}
 set macros 0
-foreach graft $::clock_grafts {
-  lassign $graft kind clock
-  if {$kind ne "macro"} continue
-  set inst [$clock getInst]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock [$inst findITerm clk0]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    utl::error FLW 935 "[$inst getName] has no clock on clk0"
+  }
   set names [dict create]
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
     if {[string match clk* [get_property $pin lib_pin_name]]} continue
@@ -202,19 +185,77 @@ foreach graft $::clock_grafts {
       dict set names [get_full_name $cell] 1
     }
   }
-  set ::exchange {}
+  set sinks {}
   foreach name [dict keys $names] {
     if {[dict exists $registers $name]} {
-      lappend ::exchange [dict get $registers $name]
+      lappend sinks [dict get $registers $name]
     }
   }
-  if {![llength $::exchange]} {
+  if {![llength $sinks]} {
     utl::error FLW 936 "no clk register exchanges data with [$inst getName]"
   }
-  lassign [graft $clock [list [sta_pin $clock]] $nets exchange_mean 0.0] net error distance
-  dict set ::macro_nets $net 1
-  puts [format "sram %s: on %s %.0f um away, clk0 %+.3f ns from its registers" \
-    [$inst getName] [$net getName] $distance $error]
+  set target [mean_latency $sinks]
+  set pin [sta_pin $clock]
+
+  # a late pin moves up the tree, one buffer at a time, and is then delayed
+  while {[mean_latency $pin] > $target + 0.05} {
+    set driver ""
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      utl::error FLW 937 "[$inst getName] is late and its clock has no buffer to move up to"
+    }
+    set net [[$driver findITerm A] getNet]
+    $clock disconnect
+    $clock connect $net
+    estimate_parasitics -placement
+  }
+  delay_branch [$inst getName] $pin $pin $target
   incr macros
 }
-puts "sram clock pins grafted: $macros"
+puts "sram clock pins balanced: $macros"
+
+# axi_clk against the clk registers it exchanges data with
+set axi [all_registers -clock [get_clocks axi_clk] -clock_pins]
+if {![llength $axi]} {
+  utl::error FLW 938 "axi_clk reaches no register"
+}
+set names [dict create]
+foreach pin $axi {
+  set cell [$pin instance]
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach other [get_fanout -from $output -endpoints_only -flat -only_cells] {
+      dict set names [get_full_name $other] 1
+    }
+  }
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach other [get_fanin -to $input -startpoints_only -flat -only_cells] {
+      dict set names [get_full_name $other] 1
+    }
+  }
+}
+set exchange {}
+foreach name [dict keys $names] {
+  if {[dict exists $registers $name]} {
+    lappend exchange [dict get $registers $name]
+  }
+}
+if {![llength $exchange]} {
+  utl::error FLW 939 "no clk register exchanges data with axi_clk"
+}
+set loads {}
+foreach iterm [[[$root(axi_clk) findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads [sta_pin $iterm]
+  }
+}
+puts [format "clk registers that exchange data with axi_clk: %d" [llength $exchange]]
+delay_branch axi_clk $loads $axi [mean_latency $exchange]
+
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock latency: ungated %.3f ns, gated %.3f ns, axi_clk %.3f ns against %.3f ns" \
+  [mean_latency $ungated] [mean_latency $gated] [mean_latency $axi] [mean_latency $exchange]]

@@ -1,5 +1,4 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-source $::env(RESET_TREE_TCL)
 
 # clock gates at the centroid of their registers
 set block [ord::get_db_block]
@@ -38,32 +37,3 @@ foreach gate $gates {
 
 detailed_placement
 check_placement
-
-# gated branches and the register tree
-# the gates and the srams leave the clk net before the tree is built, so that the main tree
-# serves the registers alone and flow/clock_balance.tcl grafts them back at the depth that
-# matches their registers. Left on the net, the stock builder gives them a tree of their own
-# behind chains of delay buffers. The gated nets are named as roots in the same call, since a
-# second call in one session fails its characterization (CTS-0065).
-set roots {clk axi_clk}
-foreach gate $gates {
-  lappend roots [[[$gate findITerm GCLK] getNet] getName]
-}
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $roots " "]}"
-
-set ::clock_grafts {}
-foreach gate $gates {
-  set iterm [$gate findITerm CLK]
-  lappend ::clock_grafts [list gate $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk0]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 924 "[$inst getName] has no clock on clk0"
-  }
-  lappend ::clock_grafts [list macro $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-puts "clock pins held back from the main tree: [llength $::clock_grafts]"

@@ -65,16 +65,8 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/padding.tcl
 # (root buffers, gated branches, srams, axi_clk) before timing repair
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gates.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
-export CLOCK_LEAVES_TCL = $(PROJECT_DIR)/flow/clock_leaves.tcl
-export CLOCK_TRIM_TCL = $(PROJECT_DIR)/flow/clock_trim.tcl
 
 # clock tree
-# clusters of up to 30 registers within 80 um give a clkbuf_16 leaf about 0.1 pF, and the
-# main tree two levels fewer than the stock clusters of 10; no dummy loads, since the tree is
-# balanced after it is built (flow/clock_balance.tcl)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 80 -dont_use_dummy_load
-export RESET_TREE_TCL = $(PROJECT_DIR)/flow/reset_tree.tcl
 # the tree step's own repair runs before the port budgets follow the tree, so it is skipped
 export SKIP_CTS_REPAIR_TIMING = 1
 export PROJECT_SDC = $(SDC_FILE)

@@ -1,7 +1,5 @@
 # balance the built tree before the port budgets follow it
 source $::env(CLOCK_BALANCE_TCL)
-source $::env(CLOCK_LEAVES_TCL)
-source $::env(CLOCK_TRIM_TCL)
 
 # port budgets follow the built tree, so read the constraints again before repair
 set ::clock_tree_built 1

@@ -8,10 +8,6 @@ set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 
-# the platform sets the clock layers at the floorplan only, and the router does not keep them;
-# without them the trunk nets of 1.0's tree ran up to 740 um on met1 and met2
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
 # the flow's repair after global routing aims inside the limits by what detailed
 # routing and extraction add
 set ::env(SLEW_MARGIN) 20
