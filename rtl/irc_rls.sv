@@ -377,6 +377,7 @@ module irc_rls #(
   logic       acc_saturate;
   logic [2:0] tree_select [M];
   logic       tree_to_scalar;
+  logic       tree_scaled;
   logic       decay_to_scalar;
   int         source;
   int         lead;
@@ -398,6 +399,7 @@ module irc_rls #(
         tree_select[l] <= '0;
       end
       tree_to_scalar <= 1'b0;
+      tree_scaled <= 1'b0;
       decay_to_scalar <= 1'b0;
     end else begin
       acc_clear <= start_update;
@@ -410,18 +412,19 @@ module irc_rls #(
         tree_select[window % M][window / M] <= 1'b1;
       end
       tree_to_scalar <= update_next && ((source >= ERROR && source < ERROR + NMAX) || (source >= XV && source < XV + 2*NMAX));
+      tree_scaled <= update_next && source >= XV && source < XV + 2*NMAX && (source - XV) % 2 == 0;
       decay_to_scalar <= update_next && int'(step_next) == RESOLVE;
     end
   end
 
   // lanes
-  logic signed [47:0] tree_term [M];
+  logic signed [43:0] tree_term [M];
   logic [M-1:0]       q_large;
   logic [M-1:0]       v_clipped;
   logic signed [47:0] product [M];
   logic [287:0]       v_all;
   logic [24:0]        tree_low;
-  logic [28:0]        tree_high;
+  logic [21:0]        tree_high;
   logic [4:0]         shift_chain [M+1];
   logic signed [23:0] scalar_a;
   logic signed [23:0] scalar_b;
@@ -488,12 +491,12 @@ module irc_rls #(
   // of the low half
   always_ff @(posedge clk) begin
     logic [24:0] low;
-    logic [28:0] high;
+    logic [21:0] high;
     low = '0;
     high = '0;
     for (int l = 0; l < M; l++) begin
       low = low + 25'(tree_term[l][21:0]);
-      high = high + 29'(signed'(tree_term[l][47:22]));
+      high = high + tree_term[l][43:22];
     end
     tree_low <= low;
     tree_high <= high;
@@ -520,8 +523,17 @@ module irc_rls #(
       logic [24:0] addend_low;
       logic [28:0] addend_high;
       logic [25:0] low;
-      addend_low = decay_to_scalar ? {3'b000, decay[13:0], 8'd0} : tree_low;
-      addend_high = decay_to_scalar ? 29'(decay[23:14]) : tree_high;
+      // the high half of x'h enters at 2^8, its product having been taken >>> 8 in the tree
+      if (decay_to_scalar) begin
+        addend_low = {3'b000, decay[13:0], 8'd0};
+        addend_high = 29'(decay[23:14]);
+      end else if (tree_scaled) begin
+        addend_low = {3'b000, tree_low[13:0], 8'd0};
+        addend_high = (29'(signed'(tree_high)) <<< 8) + 29'(tree_low[24:14]);
+      end else begin
+        addend_low = tree_low;
+        addend_high = 29'(signed'(tree_high));
+      end
       low = 26'(scalar_low) + 26'(addend_low);
       scalar_low <= low[21:0];
       scalar_carry <= low[24:22];

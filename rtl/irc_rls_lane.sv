@@ -29,7 +29,7 @@ module irc_rls_lane #(
   input  logic [2:0]             tree_select,
   input  logic [24:0]            tree_low,
   input  logic [13:0]            tree_high,
-  output logic signed [47:0]     tree_term,
+  output logic signed [43:0]     tree_term,
   output logic                   q_large,
   output logic                   v_clipped,
   input  logic                   keep,
@@ -74,7 +74,6 @@ module irc_rls_lane #(
   logic [3:0]         tag_kind [3];
   logic [1:0]         tag_slot [3];
   logic               tree_enable;
-  logic               tree_full;
   logic               large_seen;
   logic               clip_now;
   logic               tree_hit;
@@ -163,9 +162,8 @@ module irc_rls_lane #(
   );
 
   // operand select
-  // products that are summed are taken >>> 8, except the high half of x'h;
-  // x enters doubled off the diagonal and scaled by 2^8 for the error and
-  // x'h products
+  // every product that is summed is taken >>> 8; x enters doubled off the
+  // diagonal and scaled by 2^8 for the error and x'h products
   always_comb begin
     operand_a = scalar_a;
     operand_b = scalar_b;
@@ -244,7 +242,6 @@ module irc_rls_lane #(
         tag_slot[i] <= '0;
       end
       tree_enable <= 1'b0;
-      tree_full <= 1'b0;
       tree_hit <= 1'b0;
       acc_select <= '0;
     end else begin
@@ -256,7 +253,6 @@ module irc_rls_lane #(
       end
       tree_enable <= (tag_kind[1] == OP_PASS_A) || (tag_kind[1] == OP_ERROR) || (tag_kind[1] == OP_XV)
                   || (tag_kind[1] == OP_XV_LOW);
-      tree_full <= tag_kind[1] == OP_XV;
       tree_hit <= tree_select != '0;
       for (int j = 0; j < 3; j++) begin
         acc_select[j] <= tree_select[j] || ((tag_kind[1] == OP_PASS_B) && (tag_slot[1] == 2'(j)));
@@ -264,8 +260,7 @@ module irc_rls_lane #(
     end
   end
 
-  // the high half of x'h carries the 2^8 of its operand, so its product is not scaled
-  assign tree_term = !tree_enable ? 48'sd0 : tree_full ? product : (product >>> 8);
+  assign tree_term = tree_enable ? 44'(product >>> 8) : '0;
 
   // diagonal entries of 1,024 or more, seen in pass a
   always_ff @(posedge clk or negedge rst_n) begin
