@@ -1,0 +1,76 @@
+repair-layout: laying out the repaired RTL
+==========================================
+
+The RTL was repaired in five places (RLS formats, the update in flight at an
+overrun, the status answer as ``rst_n`` falls, the resets of crossing
+registers and the ``RESIDUAL`` latch), so the block has to be laid out again
+from synthesis. Four runs were made, each a ``make final`` in a fresh clone
+on 8 threads. None reached a final database, so there is no sign-off of the
+repaired RTL yet, and release 1.0.1 stays the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Run
+     - Commit
+     - Result
+   * - ``r11a``
+     - 8f3c63e
+     - Main's flow of the time, with the planned clock and reset trees.
+       Synthesis gave 44,703 cells (1.0.1: 42,993). Stopped after 22
+       minutes at the tree step's own reset-tree check.
+   * - ``r10c``
+     - da72dc0
+     - Release 1.0.1's clock and reset steps. Setup -0.745 ns at ss after
+       the tree step's repair (13 endpoints, from -4.639 ns at
+       ``u_rls.tree_high[25]`` before it). The repair inside global routing
+       then stalled and the run was stopped.
+   * - ``r10d``
+     - 0e0f50f
+     - ``r10c``'s tree-step database, global routing with no repair inside
+       it. Detailed routing ended clean in about 30 minutes; the ECO stage
+       stopped in its first round with GRT-0229.
+   * - ``r12``
+     - 46dad96
+     - The product tree at its 1.0 width. Trial, see below.
+
+``r11a`` stopped at::
+
+   [ERROR FLW-0957] reset trees miss the slew or capacitance limit: core_rstn_l4_buf_4490/A 1.00 1.01 -0.01 (VIOLATED); ...
+
+The planned trees are therefore out of the build (``flow/planned_trees``),
+and main's flow uses 1.0.1's steps again.
+
+In ``r10c`` the repair after global routing went from net 15,000 to 16,000
+of 51,506 in 45 minutes, with its stack in the global router's incremental
+update of each repaired net (``updateDirtyRoutes``, ``mazeRouteMSMD``). In
+release 1.0.1 the whole global-route stage took 20 minutes.
+
+``r10d`` left that repair to the ECO stage. On global-route parasitics it
+read setup -3.08 ns and hold -0.10 ns at ss, 5,687 pins over the slew limit
+and 59 over capacitance. The ECO stage's first round found::
+
+   eco: round 1 misses before repair (setup, hold, slew, capacitance endpoints): 216 17 7088 78
+
+(1.0.1: 7, 0, 247 and 2). Its ``repair_design`` resized 1,532 instances and
+inserted 385 buffers in 1,067 nets, and its ``repair_timing`` started from
+-1.753 ns at ``u_rls.tree_high[25]`` (134 endpoints) and then stopped::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (191, 61) usage=65535 limit=2200
+
+Cause and fix
+-------------
+
+The worst path in every run ended at the high half of the RLS product tree,
+which the first version of the x'h repair had widened to 48-bit terms so that
+the high half of x'h could pass unscaled. That one-cycle sum is what the tree
+step's repair, the repair in global routing and the ECO all worked on.
+Commit 46dad96 keeps the tree at its 1.0 width (every term is product >>> 8)
+and adds the high half's sums into the scalar accumulator at 2^8 instead,
+where both operands come from flops. The arithmetic is unchanged: ``make
+unit-rls`` passes at M = 4, 5 and 6 on the same vectors and the bench passes
+16 of 16.
+
+What was not done: no run of the repaired RTL has passed global routing, so
+its setup, hold, routing, sign-off and hand-off views are not known.

@@ -24,8 +24,14 @@ within 1 ps of sign-off at all 36 port groups (record
 `runs/handoff-readback-release-1.0.1b.rst`). The whole run took 3 h 51 min,
 the flow 2 h 35 min of it.
 The layout and every figure in the table below are release 1.0's and
-1.0.1's alike. Main has since moved on toward release 1.1 (see below), and
-its flow no longer builds this layout.
+1.0.1's alike.
+
+**Main is not laid out.** Its RTL carries functional repairs of 1.0.1 (RLS
+formats, the update in flight at an overrun, the status answer as `rst_n`
+falls, the resets of crossing registers; see "Repairs on main" below) that
+pass the model, unit and bench tests but have no layout yet: the four flow
+runs of the repaired RTL stopped before a final database (record
+`runs/repair-layout.rst`), so no figure in the table below is main's.
 
 **Release 1.0** was commit 7714b3e, with the flow files of run `clean-46b`
 (`runs/clean-46b.rst`; later flow commits were pulled into that run, its
@@ -85,55 +91,61 @@ What changed from 1.0 to 1.0.1:
 6. `make signoff` signs off with `--release` against the recorded figures,
    and fails unless the views read back within tolerance.
 
-## Toward release 1.1
+## Repairs on main
 
-Release 1.1 is not made. Main has moved on from 1.0.1 toward it, with
-the clock and reset distribution rebuilt on the same RTL, outline, pins,
-macros and limits, so `make final` on main no longer repeats 1.0.1's
-layout. Its figures so far come from trial run `clock-f1` (record
-`runs/clock-f1.rst`, commit 32526b7, started from 1.0's placement) and the
-tree-step trials of `runs/clock-trials-1.1.rst`; none is signed off. The
-changes:
+What main changes from 1.0.1, with its tests (all pass at the commit named
+at the end of this file; none is laid out):
 
-1. The `clk` tree is built for the registers alone, and the four clock gates
-   and eight SRAM clock pins are grafted onto the tree net whose arrival
-   matches their registers, so no delay chain is left on `clk` (1.0: 41
-   delay cells). Clusters of up to 30 registers within 80 um give six
-   levels of `clkbuf_16` instead of seven or eight, the tree builder adds no
-   dummy loads (1.0: 604), registers that the builder hung on branching
-   buffers move to leaves, and the last two levels are sized down within
-   0.19 ns of slew at ss. The `axi_clk` chain holds 6 cells (1.0: 15).
-2. The upper clock nets are routed on met3 and met4; the platform's setting
-   was lost before global routing, and 1.0's trunk ran 740 um on met1 and
-   met2.
-3. Each reset synchronizer drives a planned buffer tree (four levels for the
-   1,375 core clears) instead of up to 22 repair buffers in series.
-4. The scan stitch removes each `scan_out` tie with the buffer that
-   synthesis put after it, which the ECO stage's sweep removed in 1.0.
-5. `make clock-report` counts tree cells, depth and delay cells and fails on a
-   tree cell that drives nothing; `make clock-power` splits the clock
-   network's power by part.
-
-| Figure | 1.0 | `clock-f1` |
-|---|---|---|
-| `clk` register latency at ss after global routing, min / mean / max (spread) | 4.195 / 4.535 / 4.845 ns (0.650) | 3.360 / 3.705 / 3.989 ns (0.629) |
-| The same after detailed routing, on the ECO stage's extraction | 4.170 / 4.577 / 5.130 ns (0.960) | 3.379 / 3.860 / 4.192 ns (0.813) |
-| `clk` spread at ff after detailed routing | 0.344 ns | 0.306 ns |
-| Setup WNS at ss after detailed routing, before the ECO's repair | -0.80 ns | -0.20 ns |
-| Hold WNS after detailed routing, before repair | +0.05 ns | +0.07 ns |
-| Tree cells (delay cells), cells that drive nothing, both clocks | 881 (56), 611 | 446 (6), 0 |
-| Hold buffers at the tree step | 68 | 51 |
-| Clock tree power at tt, data quiet, gates open (estimate) | 27.6 mW | 15.1 mW |
-
-The 1.0 figures in this table were measured the same way on the databases
-of runs `release-1.0.1` and `release-1.0.1b`. `clock-f1` stopped in its ECO
-stage, whose detailed route stalled at 2,337 violations (shorts, met1 to
-met4), so it has no final database and no sign-off; the cause was not
-traced.
+1. RLS formats. The pass-A sums of Q x keep the accumulator's full width and
+   x'h is formed exactly from two products per index, so only v saturates.
+   An update whose Q holds a diagonal entry of 1,024 or more does not
+   forget, so Q stays in its 24 bits at every LAMBDA from 0x8000 up. Window
+   samples of a burst whose midamble peaks above 2^13 are shifted right by
+   up to 2 before the filter and the RLS. An update whose v saturates halves
+   Q and keeps w. The update takes three more cycles at M = 4 and ends 5
+   cycles before its deadline (plan, RLS engine; design review, RLS formats
+   review). On 60 bursts a point, the model now loses no decision from
+   LAMBDA 0xE000 up where a floating-point RLS keeps them all, against up to
+   60 of 60 bursts with a wrong decision before (`make sweep`, record
+   `runs/rls-formats.rst`).
+2. An overrun stops the RLS update in flight, so the next burst's RESIDUAL no
+   longer takes the abandoned update's error.
+3. A status access whose handshake meets the first `clk` edge of a core
+   reset waits until the reset has ended. Every status access is answered one
+   `axi_clk` cycle after its handshake.
+4. Registers that cross between the clocks (configuration, TS_LOAD, the
+   STATUS clear, status flags, TS_COUNT, LEVEL, RESIDUAL) reset from a copy
+   of their synchronizer output registered on their own clock, so all bits
+   of a register take the reset at the same edge.
+5. Tests: the bench's chained run `decisions,overrun_residual,status_reset,clip`
+   judges four timeslots by their decisions against the sent bits (it
+   decided 273, 236, 156 and 216 of 348 on 1.0.1's RTL and 348 of each on
+   main), checks RESIDUAL after two overruns, a status read and write with
+   `rst_n` falling in the cycle before their handshake, and a bit-exact
+   timeslot in which v saturates in every lane. `make unit-axi` has tests of
+   the crossing resets and the status answer, `make unit-rls` vectors in
+   which the limit on Q, the wide h and the saturation of v act, and the
+   training bench checks the regressor shift. Each new test failed on 1.0.1's
+   RTL or on a planted fault.
+6. Documents: the interface states SB_OFFSET (88), address and strobe
+   decoding, LEVEL after an overrun, TS_LOAD during a core reset, when a read
+   takes its value and the first strobe after a reset; the plan states the
+   last overrun edge, 511 in normalization, the hypotheses with b(n) = 1 and
+   the RLS seeds; the integration notes state the asynchronous clear of the
+   `sb_*` register; the power figures give the SRAMs' 52.4 mW.
+7. Flow: main uses 1.0.1's clock and reset steps again. The planned clock
+   and reset trees (work that cut the `clk` tree from 881 to 446 cells and its
+   power at tt from 27.6 to 15.1 mW in trial `clock-f1`) stopped at their own
+   reset-tree slew check on the repaired RTL (run `r11a`) and had never
+   reached a final database; they are in `flow/planned_trees`, outside the
+   build, and run at commit 8f3c63e (records `runs/clock-trials-1.1.rst`,
+   `runs/clock-f1.rst`).
 
 ## Status
 
-Closed: the RTL (frozen at commit 485d110), model and bench; the specified
+Closed: release 1.0.1's RTL (frozen at commit 485d110), model and bench;
+main's functional repairs in RTL, model, bench and documents (see above),
+with `make test` passing; the specified
 outline, with its derivation in `doc/plan.rst` and its check in CI; the SRAM
 input drivers; the designed clock tree; the port buffers at their ports; the
 ECO stage on the router's saved database, in rounds of one session each,
@@ -153,25 +165,32 @@ within 1 ps of sign-off (`runs/handoff-readback-clean-46b-derated.rst`); the
 generated tables of `doc/integration.rst` come from `clean-46b` and
 `signoff-clean-46b`, whose layout `release-1.0.1` repeated byte for byte.
 
-Open: the designed tree misses its own skew target of 0.27 ns at ss (the
-`clk` register arrivals spread 0.968 ns on sign-off's extraction of the 1.0.1
-layout), though sign-off's clock, hold and port-budget checks pass; ECO
-rounds after the first estimate new nets from placement because of
+Open: the layout of main's repaired RTL. No run has reached a final
+database: the planned trees stopped at their reset-tree check (`r11a`), the
+repair inside global routing stalled (`r10c`), and without it the ECO stage
+stopped with GRT-0229 among 7,088 slew misses (`r10d`); all three had their
+worst path in the widened RLS product tree, which commit 46dad96 narrows
+again (record `runs/repair-layout.rst`). So main has no timing, routing,
+sign-off or hand-off views, and SIGNOFF PASS with `--release` for it is
+open. The designed tree misses its own skew target of 0.27 ns at ss (the
+`clk` register arrivals spread 0.968 ns on sign-off's extraction of the
+1.0.1 layout), though sign-off's clock, hold and port-budget checks pass;
+ECO rounds after the first estimate new nets from placement because of
 RSZ-0074, whose cause was not settled; in the 1.0.1 layout the `scan_out`
 tie buffers are removed by the ECO stage's sweep and three clock delay
-buffers drive nothing (Known weaknesses), both fixed on main for 1.1. Release
-1.1 is open: its flow on main has not had a release run, its only full
-trial (`clock-f1`) stopped in the ECO stage's route with 2,337 violations,
-its layout is not signed off, and its `clk` spread at ss is 0.53 ns at the
-tree step and 0.81 ns after detailed routing (runs `clock-trials-1.1`,
-`clock-f1`), against the 0.27 ns target. The fill and
-final steps after `make eco` were not repeated (`eco-repeat-46b` stopped
-once the ECO stage's databases matched).
+buffers drive nothing (Known weaknesses). The fill and final steps after
+`make eco` were not repeated (`eco-repeat-46b` stopped once the ECO stage's
+databases matched).
 
 What was run for these figures: `clean-46b` (flow, repeated byte for byte by `release-1.0.1` and `release-1.0.1b`), `signoff-clean-46b`, `release-1.0.1-checks` and `release-1.0.1b`
 (every sign-off group, both modes, three corners), the own checks that
 `make signoff` runs after sign-off, `make handoff`, `make eco` (`eco-repeat-46b`, up to the ECO stage's result). The lock
 comparison ran from the project checkout (`signoff run --only lock`, 2 of 2).
+
+The figures of "Repairs on main" come from the bench and unit runs at
+commits b175078 and 46dad96 and from `make sweep` at f499b65, as their
+records say; the flow runs of the repaired RTL are in
+`runs/repair-layout.rst`.
 
 `irc_combiner` is the only level, so flat timing across a hierarchy does not
 apply.
@@ -209,16 +228,19 @@ apply.
   clock-report` on `clean-46b`), against 0.353 ns on the tree step's
   placement estimates in `clean-46`. Part of the widening is routing: the
   upper clock nets ran on met1 and met2 (one trunk net 740 um of 1,637 um,
-  1.7 kOhm). On main the tree is rebuilt without delay chains, and three
-  attempts on top of the stock builder reach 0.534 ns at the tree step
-  (`runs/clock-trials-1.1.rst`); the rest is in the builder's levels, which
-  it balances on wire length rather than delay (0.42 to 0.62 ns a level at
-  ss). Hold and the port budgets hold at every corner all the same
+  1.7 kOhm). The planned trees in `flow/planned_trees` (outside the build)
+  reach 0.534 ns at the tree step (`runs/clock-trials-1.1.rst`); the rest is
+  in the builder's levels, which it balances on wire length rather than
+  delay (0.42 to 0.62 ns a level at ss). Hold and the port budgets hold at every corner all the same
   (`signoff-clean-46b`).
-- The reset trees are built before the clock tree on placement parasitics,
-  with 0.64 to 0.75 ns of slew at the mux and inverter outputs against a
-  0.5 ns design point; routed slew, recovery and removal are left to
-  sign-off, which has not judged a layout with them yet.
+- The planned reset trees of `flow/planned_trees` are built before the
+  clock tree on placement parasitics, with 0.64 to 0.75 ns of slew at the
+  mux and inverter outputs against a 0.5 ns design point, and on the
+  repaired RTL three of their buffers miss the 1.0 ns limit by up to 0.01 ns
+  (run `r11a`). No layout has them.
+- On the repaired RTL the repair inside global routing stalled in the
+  global router's incremental update (run `r10c`), and the ECO stage stopped
+  with GRT-0229 when given all of that repair (run `r10d`).
 - After an ECO route, the global router gives no tree to the pins of some
   nets that the router touched (RSZ-0074 in repair_design, also after a
   full global route; run `eco-saved-46`), so ECO rounds after the first
@@ -226,8 +248,8 @@ apply.
 - In the 1.0.1 layout, `flow/scan_stitch.tcl` left behind the tie buffer
   that synthesis put ahead of each `scan_out` port, under the port's name,
   and the ECO stage's last step removed the 16 cells (`flow/eco_sweep.tcl`).
-  On main the stitch script removes them (16 cells at the place stage), which
-  changes every stage after placement; no signed-off layout has it yet.
+  The stitch script now removes them (16 cells at the place stage); no
+  signed-off layout has that yet.
 - Resize after global placement takes 35 to 48 minutes in one thread,
   most of it in delay calculation on long nets.
 - The 0.12 ns SRAM limit is read on the driver's 20 to 80% slew scale; the
@@ -241,11 +263,30 @@ apply.
 - Three clock delay buffers of 1.0's `flow/clock_balance.tcl`
   (`delaybuf_7_clk`, `delaybuf_8_clk`, `delaybuf_17_clk`) drive nets with no
   load in the 1.0.1 layout. They time nothing and cost a little clock power;
-  the SPEF read-back found them among the drivers with no wire. Main's tree
-  step has no such step, and `make clock-report` now fails on a tree cell
-  that drives nothing (611 in the 1.0.1 layout, counting the dummy loads).
+  the SPEF read-back found them among the drivers with no wire. `make
+  clock-report` fails on a tree cell that drives nothing (611 in the 1.0.1
+  layout, counting the dummy loads), and main's flow has 1.0.1's tree steps
+  again, so it is expected to fail on main's layout too.
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
   is about a quarter above its planned size at the smallest multiplier count.
+  The repaired RTL synthesizes to 44,703 cells (run `r10c`; 1.0.1: 42,993).
+- With the regressor shift at 2 the weights carry a factor of 4, so their
+  range of 8 covers 2 in sample units. On strong bursts with a co-channel
+  interferer a weight saturated on 10 to 20 of 2,860 updates (model only, no
+  test; design review).
+- The lambda = 1 rule acts on the whole matrix, so once one direction of Q
+  reaches its limit the burst is no longer forgotten in any direction, in a
+  burst with a silent input to its end.
+- The model flags an overrun for a strobe 44,935 cycles after the processing
+  edge, where the RTL does not (the plan gives 44,934 as the last overrun
+  edge). Only STATUS.overrun differs; the bench's cases keep their strobes
+  away from that edge, so no test shows it.
+- The AXI handshake flops are still cleared asynchronously, so an
+  `axi_rst_n` that falls in the cycle of a write's action edge can leave the
+  toggle and mask of a STATUS clear, or the two LAMBDA bytes, a cycle apart.
+  A status access stalled by a core reset is answered at the first
+  `axi_clk` edge at which the core is out of reset, even when a new core
+  reset starts in the `clk` cycle before it.
 - `s_axi_bready` and `s_axi_rready` reach the `bvalid` and `rvalid` flops
   through one gate, because a registered ready would let a master take one
   response twice.
@@ -273,6 +314,7 @@ with its SRAM macros is read from `$PDK_ROOT`. Results go to `build/`.
 | `make clock-power` | The clock network's power at tt by part (root and trunk, delay buffers, gate branches, leaves, dummy loads, flop and SRAM clock pins), data quiet and gates open |
 | `make picture` | Renders the final layout into `doc/layout.png` |
 | `make cases` | Regenerates the test cases in `tests/cases` from the reference model |
+| `make sweep` | Counts the bursts with a wrong decision by LAMBDA and noise, for the model and for a floating-point RLS (a record, not a test) |
 
 ## Layout of the repository
 
