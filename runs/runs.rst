@@ -279,3 +279,33 @@ instances after placement, taps excluded.
      - 
      - 
      - 
+   * - ``r11a``
+     - ``make final`` at 8f3c63e (repaired RTL, planned trees), 8 threads
+     - tree step, stopped at the reset-tree slew check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 44,703 synthesized
+   * - ``r10c``
+     - ``make final`` at da72dc0 (repaired RTL, 1.0.1's tree steps), 8 threads
+     - global route; its repair stalled at net 16,000 of 51,506 and the run was stopped
+     - -0.745 after the tree step's repair
+     - -319.7
+     - 
+     - 0
+     - 
+     - 
+     - 44,703 synthesized
+   * - ``r10d``
+     - ``r10c``'s tree step, global route without repair (0e0f50f)
+     - detailed route (0 violations); the ECO stopped with GRT-0229 in its first round
+     - -3.08 on global-route parasitics; -1.753 on the routed extraction
+     - -405.2 (routed)
+     - -0.10 (global route)
+     - 0
+     - 
+     - 
+     - 44,703 synthesized
