@@ -126,7 +126,9 @@ at the end of this file; none is laid out):
    the crossing resets and the status answer, `make unit-rls` vectors in
    which the limit on Q, the wide h and the saturation of v act, and the
    training bench checks the regressor shift. Each new test failed on 1.0.1's
-   RTL or on a planted fault.
+   RTL or on a planted fault. Sign-off's function groups on main (`signoff
+   run --only lock,design,bench,coverage,mutants` at 46dad96): bench 16 of 16,
+   99.72% of lines and 98.63% of branches, mutants 28 of 30 and 16 of 20.
 6. Documents: the interface states SB_OFFSET (88), address and strobe
    decoding, LEVEL after an overrun, TS_LOAD during a core reset, when a read
    takes its value and the first strobe after a reset; the plan states the
@@ -291,7 +293,14 @@ apply.
   through one gate, because a registered ready would let a master take one
   response twice.
 - Seven mutant survivors change no port behaviour (run `mutants-1`), so no
-  port-level test can catch them.
+  port-level test can catch them. On main's RTL the mutant run leaves six:
+  five of those (18, 27, 95, 104 and 109 in its numbering) and 96, which
+  takes the sign of x'h one cycle early, before the low halves of the last
+  index's products are in. It differs only where x'h is positive but the
+  sum without those products is not, which needs every other product at 0
+  and the last index's h below 2^8 LSB; no bench case reaches it, so it
+  stays a listed miss. A survivor of the first run on main (21, the saturation
+  flag of one lane never set) is caught by the bench case `clip`.
 
 ## Using the repository
 
