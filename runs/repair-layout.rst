@@ -33,7 +33,11 @@ repaired RTL yet, and release 1.0.1 stays the signed-off layout.
        stopped in its first round with GRT-0229.
    * - ``r12``
      - 46dad96
-     - The product tree at its 1.0 width. Trial, see below.
+     - The product tree at its 1.0 width. Setup -0.132 ns at ss after the
+       tree step's repair (5 endpoints, from -3.779 ns). The repair inside
+       global routing finished (2,590 slew and 91 capacitance misses, 512
+       buffers in 882 nets, 2,349 cells resized), and the detailed placement
+       after it failed on one of its buffers (DPL-0036, ``wire4767``).
 
 ``r11a`` stopped at::
 
@@ -71,6 +75,19 @@ and adds the high half's sums into the scalar accumulator at 2^8 instead,
 where both operands come from flops. The arithmetic is unchanged: ``make
 unit-rls`` passes at M = 4, 5 and 6 on the same vectors and the bench passes
 16 of 16.
+
+``r12`` shows the narrower tree working at the tree step: -0.132 ns against
+``r10c``'s -0.745 ns, with the worst path back in a lane multiplier's
+product. Its global route had no overflow, but after the repair the legaliser
+found no site for one inserted buffer::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire4767
+   [ERROR DPL-0036] Detailed placement failed.
+
+The stage writes no database on that error, so where the buffer was put was
+not seen. The number of slew misses after global routing (2,590) is the
+other figure to explain before the next run.
 
 What was not done: no run of the repaired RTL has passed global routing, so
 its setup, hold, routing, sign-off and hand-off views are not known.

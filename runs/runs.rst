@@ -309,3 +309,13 @@ instances after placement, taps excluded.
      - 
      - 
      - 44,703 synthesized
+   * - ``r12``
+     - ``make final`` at 46dad96 (product tree at its 1.0 width), 8 threads
+     - global route; detailed placement after its repair failed (DPL-0036 on one buffer)
+     - -0.132 after the tree step's repair
+     - -314.1
+     - +0.055 after the tree step
+     - 0
+     - 
+     - 
+     - 44,553 synthesized

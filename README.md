@@ -172,7 +172,10 @@ database: the planned trees stopped at their reset-tree check (`r11a`), the
 repair inside global routing stalled (`r10c`), and without it the ECO stage
 stopped with GRT-0229 among 7,088 slew misses (`r10d`); all three had their
 worst path in the widened RLS product tree, which commit 46dad96 narrows
-again (record `runs/repair-layout.rst`). So main has no timing, routing,
+again. With it (`r12`) setup after the tree step is -0.132 ns (`r10c`:
+-0.745), but the detailed placement after the repair inside global routing
+failed on one inserted buffer (DPL-0036), after 2,590 slew misses on
+global-route parasitics (record `runs/repair-layout.rst`). So main has no timing, routing,
 sign-off or hand-off views, and SIGNOFF PASS with `--release` for it is
 open. The designed tree misses its own skew target of 0.27 ns at ss (the
 `clk` register arrivals spread 0.968 ns on sign-off's extraction of the
