@@ -14,3 +14,11 @@ set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.10
+
+# a buffer that the repair puts over a macro can lie further from a free site than the
+# default search reaches (DPL-0036 in run r12), so legalisation in this stage may move cells
+# up to 1,200 um across and 200 um up or down
+rename detailed_placement stage_detailed_placement
+proc detailed_placement {args} {
+  stage_detailed_placement -max_displacement {1200 200} {*}$args
+}
