@@ -4,8 +4,8 @@ repair-layout: laying out the repaired RTL
 The RTL was repaired in five places (RLS formats, the update in flight at an
 overrun, the status answer as ``rst_n`` falls, the resets of crossing
 registers and the ``RESIDUAL`` latch), so the block has to be laid out again
-from synthesis. Four runs were made, each a ``make final`` in a fresh clone
-on 8 threads. None reached a final database, so there is no sign-off of the
+from synthesis. Six runs were made, each a ``make final`` in a fresh clone
+on 8 threads, two of them from an earlier run's tree-step database. None reached a final database, so there is no sign-off of the
 repaired RTL yet, and release 1.0.1 stays the signed-off layout.
 
 .. list-table::
@@ -89,5 +89,20 @@ The stage writes no database on that error, so where the buffer was put was
 not seen. The number of slew misses after global routing (2,590) is the
 other figure to explain before the next run.
 
-What was not done: no run of the repaired RTL has passed global routing, so
-its setup, hold, routing, sign-off and hand-off views are not known.
+``r12b`` (commit b2c76e4, main's flow files from fee4e98, which differ only
+in a comment) started from ``r12``'s tree-step database with legalisation
+inside global routing allowed to move cells up to 1,200 um across and 200 um
+up or down. The legalisation passed and the global-route stage ended after
+31 minutes with no overflow::
+
+   worst slack max -0.26
+   worst slack min 0.06
+
+(1.0.1 at the same point: -0.35 and +0.10 ns), 69 slew and capacitance
+lines left to the ECO stage as in 1.0.1. Detailed routing ended with no
+violation and its antenna passes were still running when the session's work
+was landed, so the ECO stage, the final database and sign-off of the
+repaired RTL were not reached.
+
+What was not done: no run of the repaired RTL has reached the ECO stage, so
+its routed timing, sign-off and hand-off views are not known.

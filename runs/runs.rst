@@ -319,3 +319,13 @@ instances after placement, taps excluded.
      - 
      - 
      - 44,553 synthesized
+   * - ``r12b``
+     - ``r12``'s tree step, wider legalisation in global routing (b2c76e4)
+     - detailed route (0 violations, antenna passes running); not finished
+     - -0.26 after global routing and its diodes
+     - 
+     - +0.06
+     - 0
+     - 
+     - 
+     - 44,553 synthesized

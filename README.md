@@ -175,7 +175,10 @@ worst path in the widened RLS product tree, which commit 46dad96 narrows
 again. With it (`r12`) setup after the tree step is -0.132 ns (`r10c`:
 -0.745), but the detailed placement after the repair inside global routing
 failed on one inserted buffer (DPL-0036), after 2,590 slew misses on
-global-route parasitics (record `runs/repair-layout.rst`). So main has no timing, routing,
+global-route parasitics. With wider legalisation in that stage (commit
+fee4e98, run `r12b`) global routing ended at setup -0.26 ns and hold +0.06
+ns at ss and detailed routing with no violation; its ECO stage was not
+reached (record `runs/repair-layout.rst`). So main has no timing, routing,
 sign-off or hand-off views, and SIGNOFF PASS with `--release` for it is
 open. The designed tree misses its own skew target of 0.27 ns at ss (the
 `clk` register arrivals spread 0.968 ns on sign-off's extraction of the
