@@ -29,7 +29,7 @@ The layout and every figure in the table below are release 1.0's and
 **Main is not laid out.** Its RTL carries functional repairs of 1.0.1 (RLS
 formats, the update in flight at an overrun, the status answer as `rst_n`
 falls, the resets of crossing registers; see "Repairs on main" below) that
-pass the model, unit and bench tests but have no layout yet: the four flow
+pass the model, unit and bench tests but have no layout yet: the six flow
 runs of the repaired RTL stopped before a final database (record
 `runs/repair-layout.rst`), so no figure in the table below is main's.
 
