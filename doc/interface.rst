@@ -219,8 +219,11 @@ Unused bits read as zero and ignore writes. ``wstrb`` selects the bytes of RW
 registers and of a ``STATUS`` clear. Address bits 1:0 are ignored. A read of
 an address that is not in the table returns zero with SLVERR. A write to such
 an address or to a read-only register is ignored and answered with SLVERR.
-A write takes effect at the ``axi_clk`` edge after its handshake, which is
-the first edge at which ``s_axi_bvalid`` is high.
+A write takes effect at the ``axi_clk`` edge after its handshake. The
+response of a write to ``CTRL``, ``LAMBDA``, ``TSC`` or ``TS_LOAD`` is first
+high at that edge. A ``STATUS`` write is a status access, which is answered
+one ``axi_clk`` cycle after its handshake at the earliest, so its
+``s_axi_bvalid`` is first high one edge later, at the earliest.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
