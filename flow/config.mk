@@ -71,6 +71,8 @@ export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 # clock tree
 # the tree step's own repair runs before the port budgets follow the tree, so it is skipped
 export SKIP_CTS_REPAIR_TIMING = 1
+# the stock arguments, without dummy loads: a dummy load is a clock buffer that drives nothing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export PROJECT_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 
