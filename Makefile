@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SRAM = sky130_sram_1kbyte_1rw1r_32x256_8
 
-.PHONY: views synth floorplan gplace place cts route final eco eco-sweep timing-report ci-flow check-floorplan check-floorplan-gp check-floorplan-bad early clean-flow
+.PHONY: views synth floorplan gplace place cts route final eco timing-report ci-flow check-floorplan check-floorplan-gp check-floorplan-bad early clean-flow
 
 # flow
 views: $(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef $(VIEWS_DIR)/sky130hd.lyt
@@ -47,12 +47,6 @@ ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=
 final: views
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	sh flow/eco_stage.sh $(RESULTS) new $(ECO_RUN)
-	$(ORFS) finish
-
-# only the ECO stage's last step (flow/eco_sweep.tcl) again, on its last round's database
-eco-sweep: views
-	rm -rf $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	sh flow/eco_stage.sh $(RESULTS) sweep $(ECO_RUN)
 	$(ORFS) finish
 
 # the ECO again from the saved routed database (eco/routed.odb), then fill and the final steps

@@ -76,10 +76,15 @@ set_global_routing_layer_adjustment met4 0.15
 # the next round starts from the extraction of that patch, because rerouted nets and the
 # antenna diodes of the patch come out slower than the repair's estimates (run clean-46:
 # setup -1.37 to -0.29 ns in one round, four port nets and one sram pin still over).
-# A register that launches a failing setup path takes its clock from one or two levels further
-# up the tree when its own inputs keep the slack for the earlier edge. In r14b every remaining
-# miss started at one register whose leaf clock came 0.45 ns after that of the registers it
-# launches into, and whose inputs had 8.7 ns of slack. Hold on its paths is repaired after it.
+# A register that launches a failing setup path takes its clock from a buffer of its own on a
+# net one or two levels further up the tree, when its own inputs keep the slack for the
+# earlier edge. In r14b every remaining miss started at one register whose leaf clock came
+# 0.45 ns after that of the registers it launches into, and whose inputs had 8.7 ns of slack.
+# The nets above the leaves carry about 0.25 ns of slew at ss (158 ps at tt in r16, over the
+# 150 ps limit at clock pins), so a register is never hung on them directly: its buffer, a
+# clkbuf_4 beside it with that one load, gives its pin a sharp edge. The buffer's delay is
+# taken as 0.25 ns at ss in the choice. Hold on its paths is repaired after it.
+set ::eco_clock_buffer_delay 0.25
 proc eco_launch_skew {round} {
   set moves {}
   set seen [dict create]
@@ -113,17 +118,45 @@ proc eco_launch_skew {round} {
       foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
       if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} break
       set parent [[$driver findITerm A] getNet]
-      set gain [expr {$pin_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      set gain [expr {$pin_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise] - $::eco_clock_buffer_delay}]
       if {$gain > $input_slack - 0.2} break
+      set net $parent
+      if {$gain <= 0} continue
       set target $parent
       set target_gain $gain
-      set net $parent
       if {$gain >= $need} break
     }
-    puts [format "eco: round %d, %s launches at %.3f ns, inputs at %.3f ns, clock pin at %.3f ns, %s" $round [$inst getName] $path_slack $input_slack $pin_arrival [expr {$target eq "" ? "kept" : [format "to %s, %.3f ns earlier before its wire" [$target getName] $target_gain]}]]
-    if {$target ne ""} { lappend moves [list move [$inst getName] [$target getName]] }
+    puts [format "eco: round %d, %s launches at %.3f ns, inputs at %.3f ns, clock pin at %.3f ns, %s" $round [$inst getName] $path_slack $input_slack $pin_arrival [expr {$target eq "" ? "kept" : [format "to a buffer of its own on %s, %.3f ns earlier before wires" [$target getName] $target_gain]}]]
+    if {$target ne ""} { lappend moves [list buffer [$inst getName] [$target getName]] }
   }
   return $moves
+}
+
+# every register that the stage gave a clock buffer of its own: the slew at its clock pin
+# on this round's extraction, against 0.20 ns at ss. The limit is 150 ps at tt; on the tree's
+# nets tt slews are 0.63 of ss (r16: 0.249 ns at ss, 158 ps at tt), so 0.20 ns at ss is about
+# 127 ps at tt. A pin over it stops the stage.
+proc eco_moved_slew {round moved} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach name $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: moved register $name is gone"
+    }
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    set driver ""
+    foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$term isOutputSignal]} { set driver [[$term getInst] getName] }
+    }
+    puts [format "eco: round %d, moved clock pin %s/CLK at %.3f ns at ss, from %s" $round $name $slew $driver]
+    if {$slew > 0.20} {
+      lappend over "$name/CLK [format %.3f $slew] ns"
+    }
+  }
+  if {[llength $over]} {
+    error "eco: moved clock pins over 0.20 ns at ss: [join $over {, }]"
+  }
 }
 
 # clock delay buffers whose load pins exceed 0.22 ns of slew at ss take the next size; the
@@ -165,11 +198,20 @@ proc eco_round {round} {
     foreach line [split [string trim [read $file]] "\n"] {
       lassign $line kind name target
       set inst [$block findInst $name]
-      if {$kind eq "move"} {
+      if {$kind eq "buffer"} {
         set term [$inst findITerm CLK]
-        lappend clock_nets_changed [[$term getNet] getName] $target
+        set index [llength $clock_cells_resized]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] eco_clock_buf_${round}_$index]
+        set net [odb::dbNet_create $block eco_clock_net_${round}_$index]
+        $net setSigType CLOCK
+        lappend clock_nets_changed [[$term getNet] getName] $target [$net getName]
         $term disconnect
-        $term connect [$block findNet $target]
+        [$buffer findITerm A] connect [$block findNet $target]
+        [$buffer findITerm X] connect $net
+        $term connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend clock_cells_resized [$buffer getName]
       } elseif {$kind eq "resize"} {
         lappend clock_nets_changed [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
         lappend clock_cells_resized $name
@@ -229,9 +271,8 @@ proc eco_round {round} {
   repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 
   # sram inputs: the pin's net is kept from repair. A slow edge into the driver beside the
-  # macro passes through it, so such a driver gets a buffer of its own ahead of it; and a
-  # pin over its limit behind a sharp edge has a long wire (clean-46: din0[10] of region 2,
-  # half 1, 0.042 pF of wire for a driver 30 um away), which is routed again.
+  # macro passes through it, so such a driver gets a buffer of its own ahead of it; and the
+  # pin's net is routed again with its neighbours (below).
   # 0.12 ns is the limit that flow/views.sh writes into the run-time liberty.
   set sram_limit 0.12
   set sram_fixes 0
@@ -249,7 +290,25 @@ proc eco_round {round} {
     }
     set input_slew [get_property [get_pins [$driver getName]/A] slew_max]
     puts [format "eco: %s at %.3f ns, its driver's input at %.3f ns" [get_full_name $pin] [get_property $pin slew_max] $input_slew]
+    set listed [llength $sram_reroutes]
     lappend sram_reroutes [[[sta::sta_to_db_pin $pin] getNet] getName]
+    # a long wire: in r16 din0[3] of region 2, half 1, ran 95 um along the macro's edge round
+    # the wires of the pins beside it, for a driver 30 um away (0.041 pF, 0.14 ns at ss behind
+    # a sharp edge, and again after its net alone was routed again). The signal nets of the
+    # macro's pins within 20 um are routed again with it.
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+    foreach other [[$iterm getInst] getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || $other eq $iterm} continue
+      # tie nets, which reach many pins, stay
+      if {[llength [$other_net getITerms]] > 4} continue
+      lassign [$other getAvgXY] found ox oy
+      if {!$found || abs($ox - $x) > $reach || abs($oy - $y) > $reach} continue
+      lappend sram_reroutes [$other_net getName]
+    }
+    puts "eco: [get_full_name $pin] is routed again with [expr {[llength $sram_reroutes] - $listed - 1}] nets of the pins beside it"
     if {$input_slew <= $sram_limit} continue
     set name eco_sram_input_${round}_$sram_fixes
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
@@ -435,8 +494,8 @@ close $file
 # clock changes for the next round: clock delay buffers, and launch registers that have not
 # moved before (eco/moved.txt), so that a register moves once; every failing path's launch
 # register is considered, not only the worst path's to each endpoint (r16: the second
-# round found lane 0's tree_enable behind lane 1's at the same endpoints)
-set changes [eco_clock_delay_slew $round]
+# round found lane 0's tree_enable behind lane 1's at the same endpoints). The last round
+# chooses none, since no round would make them.
 set moved_file $::eco_dir/moved.txt
 set moved {}
 if {[file exists $moved_file]} {
@@ -444,13 +503,20 @@ if {[file exists $moved_file]} {
   set moved [split [string trim [read $file]] "\n"]
   close $file
 }
-set file [open $moved_file a]
-foreach change [eco_launch_skew $round] {
-  if {[lindex $change 1] in $moved} continue
-  lappend changes $change
-  puts $file [lindex $change 1]
+eco_moved_slew $round $moved
+set changes {}
+if {$round < $::env(ECO_ROUNDS)} {
+  set changes [eco_clock_delay_slew $round]
+  set file [open $moved_file a]
+  foreach change [eco_launch_skew $round] {
+    if {[lindex $change 1] in $moved} continue
+    lappend changes $change
+    puts $file [lindex $change 1]
+  }
+  close $file
+} else {
+  puts "eco: round $round is the last, so it chooses no clock change"
 }
-close $file
 set file [open $dir/clock_changes.txt w]
 foreach change $changes {
   puts $file $change

@@ -1,3 +1,6 @@
+# Not part of the flow or CI: kept for the layouts that needed it. It ran as the ECO
+# stage's last step (make eco-sweep) up to the commit named in the README, and removes
+# nothing on the layouts of the current netlist.
 # Last step of the ECO stage, in a session of its own on the last round's database.
 # flow/scan_stitch.tcl connects each scan_out port to its chain and removes the tie cell that
 # drove it, but synthesis had put a buf_4 between that tie and the port, and the buffer, its
