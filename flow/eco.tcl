@@ -292,23 +292,30 @@ proc eco_round {round} {
     puts [format "eco: %s at %.3f ns, its driver's input at %.3f ns" [get_full_name $pin] [get_property $pin slew_max] $input_slew]
     set listed [llength $sram_reroutes]
     lappend sram_reroutes [[[sta::sta_to_db_pin $pin] getNet] getName]
-    # a long wire: in r16 din0[3] of region 2, half 1, ran 95 um along the macro's edge round
-    # the wires of the pins beside it, for a driver 30 um away (0.041 pF, 0.14 ns at ss behind
-    # a sharp edge, and again after its net alone was routed again). The signal nets of the
-    # macro's pins within 20 um are routed again with it.
+    # a long wire: in r16 din0[3] of region 2, half 1, left its pin on met3 and ran 95 um
+    # along the macro's edge, under the wires of other nets, for a driver 30 um away (0.041
+    # pF, 0.14 ns at ss behind a sharp edge, and again after its net or the nets of the pins
+    # beside it were routed again). Every signal net whose guides cross the box between the
+    # pin and its driver is routed again with it.
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] - x y
-    set reach [expr {20 * [$block getDbUnitsPerMicron]}]
-    foreach other [[$iterm getInst] getITerms] {
-      set other_net [$other getNet]
-      if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL" || $other eq $iterm} continue
-      # tie nets, which reach many pins, stay
-      if {[llength [$other_net getITerms]] > 4} continue
-      lassign [$other getAvgXY] found ox oy
-      if {!$found || abs($ox - $x) > $reach || abs($oy - $y) > $reach} continue
-      lappend sram_reroutes [$other_net getName]
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    lassign [[$driver findITerm X] getAvgXY] - driver_x driver_y
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set x1 [expr {min($pin_x, $driver_x) - $margin}]
+    set x2 [expr {max($pin_x, $driver_x) + $margin}]
+    set y1 [expr {min($pin_y, $driver_y) - $margin}]
+    set y2 [expr {max($pin_y, $driver_y) + $margin}]
+    foreach other_net [$block getNets] {
+      if {[$other_net getSigType] ne "SIGNAL" || [$other_net isSpecial]} continue
+      foreach guide [$other_net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+          lappend sram_reroutes [$other_net getName]
+          break
+        }
+      }
     }
-    puts "eco: [get_full_name $pin] is routed again with [expr {[llength $sram_reroutes] - $listed - 1}] nets of the pins beside it"
+    puts "eco: [get_full_name $pin] is routed again with [expr {[llength $sram_reroutes] - $listed - 1}] nets whose guides cross the box to its driver"
     if {$input_slew <= $sram_limit} continue
     set name eco_sram_input_${round}_$sram_fixes
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
