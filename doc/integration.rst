@@ -51,9 +51,8 @@ the antenna diodes that the extracted nets reach, so OpenSTA finds those nets
 only partly annotated on it. On the physical netlist every driver of a wire
 is annotated. OpenSTA still lists the drivers that reach no wire as
 unannotated: the supply ports, the unread AXI inputs, and outputs that drive
-nothing, such as the clock tree's dummy loads, the unused tie outputs and the
-SRAMs' second read port. The read-back sorts each listed driver and fails on
-any that drives a wire.
+nothing, such as the unused tie outputs and the SRAMs' second read port. The
+read-back sorts each listed driver and fails on any that drives a wire.
 
 Hand-off reports
 ~~~~~~~~~~~~~~~~

@@ -795,12 +795,16 @@ There are eight chains: chains 0 to 6 hold the ``clk`` domain and chain 7 the
 Clock tree
 ----------
 
-Both clocks enter at the south gap, about 940 um below the middle of the
-register band. The ``clk`` tree serves 6,876 flops, the four RLS bank clock
-gates (``sdlclkp_1``, 456 to 480 flops each) and the eight SRAM ``clk0``
-pins. The ``axi_clk`` tree serves 112 flops at the north gap. Both are
-built in the tree step, and every group is found by structure, so the
-scripts do not depend on the outline.
+``clk`` enters at the south gap and ``axi_clk`` at the north gap. The
+``clk`` tree reaches the ungated registers, the clock pins of the four RLS
+bank clock gates and the ``clk0`` pins of the eight SRAMs, and each gate
+drives the registers of its bank. The ``axi_clk`` tree reaches the AXI
+registers only. Both trees are built by the stock builder in the tree step
+and balanced afterwards by the project's scripts. The scripts find every
+group by structure, so they do not depend on the outline. Planned clock and
+reset trees, which build the register tree without the gates and SRAMs and
+graft those on afterwards, are kept outside the build in
+``flow/planned_trees``.
 
 .. list-table::
    :header-rows: 1
@@ -808,115 +812,163 @@ scripts do not depend on the outline.
 
    * - Step
      - What it does
-   * - Before the tree (``flow/clock_gates.tcl``)
-     - The reset trees are built (see below). Each clock gate is placed at
-       the centroid of its registers. The gates and the SRAM clock pins are
-       then taken off the ``clk`` net, and ``clk`` and the four gated nets
-       are named as the roots of one call of the stock builder.
-   * - The tree
-     - The stock builder puts up to 30 registers within 80 um under one
-       ``clkbuf_16`` leaf and builds a tree of ``clkbuf_16`` above the
-       leaves: six levels for the 5,004 ungated flops (seven to eight in
-       release 1.0, with clusters of ten) and two or three below each
-       gate. It adds no dummy loads.
-   * - Grafts (``flow/clock_balance.tcl``)
-     - A ``clkbuf_16`` root buffer is placed at each clock pin to drive the
-       trunk. Each gate is grafted onto the tree net whose arrival puts its
-       registers at the mean latency of the ungated registers, and each
-       SRAM ``clk0`` onto the net that puts it at the mean of the registers
-       that drive and capture its data. The three best nets by estimate are
-       tried and measured, since a graft also loads the net that takes it.
-   * - Leaves (``flow/clock_leaves.tcl``)
-     - A register that the builder hung on a branching buffer moves to the
-       nearest leaf of the same clock, since it would arrive a leaf delay
-       before the others.
-   * - Trim (``flow/clock_trim.tcl``)
-     - The leaves and the level above them are sized down (``clkbuf_8``,
-       ``_4``, ``_2``), upper level first, until the latest register of
-       each subtree reaches the latest register of the clock. Output slew
-       is held to 0.19 ns at ss at every pin that a leaf drives, about 0.125 ns
-       at tt by the library's ratio of 0.63 to 0.66, because register clock
-       pins may see at most 150 ps at tt. The level above is held to 0.30
-       ns. The ``axi_clk`` tree is then delayed to the ``clk`` registers
-       that exchange data with it.
+   * - Gate placement (``flow/clock_gates.tcl``, ``PRE_CTS_TCL``)
+     - Each clock gate is moved to the centroid of the pins on its gated
+       net, and the placement is legalized. The gates stay on ``clk``. The
+       step stops if it finds no gate or a gate that clocks no register.
+   * - The tree (stock ``clock_tree_synthesis``)
+     - The builder runs with ``CTS_ARGS`` from ``flow/config.mk``: sink
+       clustering, repair of the clock nets and ``-dont_use_dummy_load``.
+       Cluster size, cluster diameter and buffer cells are the builder's own
+       choice, and no dummy load is added. The step's own timing repair is
+       skipped (``SKIP_CTS_REPAIR_TIMING``), because it would run before the
+       constraints are read again on the built tree.
+   * - Root buffers (``flow/clock_balance.tcl``, sourced from
+       ``flow/cts.tcl``)
+     - A ``clkbuf_16`` is placed at each clock pin, inside the core, to
+       drive the wire to the tree, because the builder puts its root at the
+       centroid of the sinks and leaves that wire to the pin. The root
+       buffers are kept from later changes and fixed in place.
+   * - Gate branches
+     - The mean latency of the ungated ``clk`` registers is the reference.
+       Each gate gets a chain of delay buffers ahead of its clock pin until
+       the mean latency of its registers reaches the reference. A gate
+       whose registers arrive more than 0.05 ns after the reference is
+       reported (FLW 934) and left as it is.
+   * - Early leaves
+     - A leaf net of ungated registers whose mean latency is more than
+       0.2 ns below the reference gets a chain ahead of its registers.
+       Smaller gaps are left, since every chain costs a legalization.
+   * - SRAM clocks
+     - Each ``clk0`` is matched to the mean latency of the ``clk`` registers
+       that drive the macro's inputs and capture its outputs. A pin more than
+       0.05 ns late is moved up the tree one buffer at a time, to the input
+       net of its driver, and is then delayed to the target.
+   * - ``axi_clk``
+     - The loads of the ``axi_clk`` root buffer are delayed until the mean
+       latency of the ``axi_clk`` registers reaches that of the ``clk``
+       registers they exchange data with, because the two clocks are timed
+       as synchronous.
+   * - Repair (``flow/cts.tcl``)
+     - The constraints are read again with propagated clocks, setup and
+       hold are repaired on placement parasitics with the 0.05 ns hold
+       margin of ``HOLD_SLACK_MARGIN``, and the placement is legalized.
+   * - ECO stage (``flow/eco.tcl``)
+     - Clock delay buffers are sized up and launch registers of failing
+       paths get a clock buffer of their own, as described below.
 
-The gates and SRAMs are grafted after the tree because the stock builder
-treats them as macros. Given them on the ``clk`` net, it builds them a
-separate tree and balances the two with chains of ``clkbuf_16`` (ten in
-series ahead of one SRAM in a trial on 1.0's placement). Grafted, they sit
-on the register tree at the depth that matches their registers, and no
-chain is needed for them. The gate branches are 1.7 to 2.0 ns deep at ss, so
-the gates land on the first and second levels of the tree.
+Every delay chain is grown the same way, from ``clkbuf_4`` cells named
+``clock_delay_buf``. One buffer is inserted and its delay measured, further
+buffers are added in steps of that delay until the mean latency of the
+branch is within half a step of its target, and a first buffer that
+overshoots by more than it gains is removed again. No chain is started for a
+branch within 0.05 ns of its target, and a chain stops growing at 40 buffers.
+In run ``route-d30``, whose trees were not balanced against each other, the
+``axi_clk`` tree was about 3.5 ns shorter than the ``clk`` tree at ss.
 
-Only the ``axi_clk`` tree keeps a delay chain. It has no depth to match the
-``clk`` registers with, which arrive about 3.6 ns after its root at ss, and
-the two clocks are timed as synchronous. Its chain starts with
-``clkdlybuf4s50_2`` cells (about 0.83 ns each at ss) and ends with
-``clkbuf_4`` (about 0.22 ns), so that it holds a few cells instead of the
-15 ``clkbuf_4`` of release 1.0.
+The platform applies the clock layer range from ``MIN_CLK_ROUTING_LAYER``
+(met3) to ``MAX_ROUTING_LAYER`` (met4) when the floorplan is made. Neither
+``flow/groute.tcl`` nor the stock global route sets it again. The ECO stage
+sets the same range for the nets that it routes again.
 
-The clock nets above the leaves are routed on met3 and met4. The platform
-sets that range at the floorplan only, and the router does not keep it, so
-``flow/groute.tcl`` sets it again. In release 1.0 the trunk net of the tree
-ran 740 um of its 1,637 um on met1 and met2, with 1.7 kOhm from end to end.
+After detailed routing the ECO stage repairs on an extraction of the routed
+database and routes again only the nets it changes, so the clock wires stay
+as extracted. Every round but the last chooses two kinds of clock change on
+its final extraction, and the next round makes them before any parasitics
+are set:
 
-The skew target follows from the hold budget of a scan link, a flop's Q
-wired to the next flop's SCD. At ff, ``sdfxtp_1`` has a clock-to-Q delay of
-0.167 ns and an SCD hold of at most -0.051 ns. With the 0.95 early derate and
-the 0.05 ns hold uncertainty, such a link holds without a hold cell against a
+* A clock delay buffer whose load pins exceed 0.22 ns of slew at ss takes
+  the next ``clkbuf`` size, up to ``clkbuf_16``. Sign-off allows 150 ps at
+  register clock pins at tt, which is about 0.245 ns at ss on these nets, and
+  resized registers add to the load.
+* A register that launches a failing setup path can take its clock from a
+  ``clkbuf_4`` of its own, placed at the register with the register as its
+  only load. The new buffer is driven from the input net of the register's
+  leaf buffer or from the input net of the buffer above it. The gain of a
+  level is the register's clock arrival less the arrival at that input, less
+  0.25 ns for the new buffer at ss. The register climbs only while its own
+  inputs keep 0.2 ns of slack for the earlier edge, and no further than the
+  first level whose gain leaves the path 0.1 ns of positive slack. A register
+  is moved once, and hold on its paths is repaired in the round that moves
+  it.
+
+A register is never hung directly on a net above the leaves, since the slew
+there is too high for a clock pin. In run ``signoff-r16`` the two registers
+that were moved that way read 158.1 ps at tt. Each round reads the slew at
+the clock pin of every moved register on its extraction and stops the stage
+if one exceeds 0.20 ns at ss. That is about 127 ps at tt, since tt slews on
+the tree's nets are about 0.63 of those at ss (run ``r16``).
+
+Run ``clean-46b`` was built with the same tree steps, except that its tree
+still had dummy loads. On placement parasitics its balance step ended with::
+
+   clock latency: ungated 4.520 ns, gated 4.465 ns, axi_clk 4.448 ns against 4.562 ns
+
+Its insertion delays on sign-off's parasitics are listed in
+``doc/clocks.rst``.
+
+The skew budget follows from the hold of a scan link, a flop's Q wired to
+the next flop's SCD. At ff, ``sdfxtp_1`` has a clock-to-Q delay of 0.167 ns
+and an SCD hold of at most -0.051 ns. With the 0.95 early derate and the
+0.05 ns hold uncertainty, such a link holds without a hold cell against a
 capture clock up to 0.95 x 0.167 + 0.051 - 0.05 = 0.160 ns late, and the
-0.05 ns hold margin of the repair after the tree leaves 0.11 ns. Latency is
-about 2.5 times longer at ss than at ff, so the target is 0.27 ns of ``clk``
-register skew at ss. The budget is optimistic in three ways: the clock
-buffers scale 2.2 to 2.5 from ss to ff, the repair after global routing keeps
-0.10 ns, and the derate on the unshared part of two clock paths is left out.
-With those, a link holds without a hold cell only to about 0.13 ns of skew
-at ss, and links between that and the target take hold cells.
-``make clock-report`` gives the latency and skew of each group at every
-corner, counts the tree cells, the depth and the delay cells of each clock,
-and fails on a tree cell that drives nothing. ``make clock-power`` splits
-the clock network's power at tt by part.
+0.05 ns hold margin of the repair after the tree leaves 0.11 ns. The ``clk``
+flop skew at ss is 2.4 times that at ff in run ``route-d30`` and 2.8 times
+in run ``clean-46b``. At 2.5 times, the target is 0.27 ns of ``clk``
+register skew at ss. The budget is optimistic in three ways: the ratio can
+fall below 2.5, the repair after global routing keeps 0.10 ns, and the
+derate on the unshared part of two clock paths is left out. With those, a
+link holds without a hold cell only to about 0.13 ns of skew at ss.
+
+The steps above balance mean latencies and do not aim at this target. The
+``clk`` flops of run ``clean-46b`` spread 0.968 ns at ss, and every scan
+link whose capture clock is later than its budget is given hold cells by
+the repair.
+
+``make clock-report`` reads the final database with its extracted
+parasitics, or with placement estimates when none are given, in both modes
+at ss, tt and ff. For each clock it gives the minimum, mean and maximum
+latency and the skew of the flops and of the SRAM clock pins, where latency
+is the late arrival of the rising edge. It also counts the tree cells of
+each clock by type, its depth and its delay cells, and reports the
+utilization. It fails when a clock reaches no flop or a tree cell drives
+nothing. ``make clock-power`` gives the clock network's power at tt, with
+data quiet and the clock gates open, split into root and trunk, delay
+buffers, gate branches, leaf buffers, cells that drive nothing, flop clock
+pins and SRAM clock pins.
 
 Reset distribution
 ------------------
 
-Each reset synchronizer ends in an inverting mux (``mux2i_4``) that selects
-the reset pin in test mode. The core synchronizer reaches 1,375 asynchronous
-clears and 117 other loads, and the AXI synchronizer 43 clears and 37 other
-loads. Repair buffered each mux output as one net, up to 22 buffers in
-series and 7.6 ns at ss to the last clear pin. ``flow/reset_tree.tcl``
-replaces those buffers before the clock tree is built.
+Each reset pin is released through a two-flop synchronizer in its own clock
+domain (``irc_reset_sync``), whose output passes a mux that selects the pin
+itself when ``test_mode`` is 1. The two outputs, ``rst_n_core`` and
+``rst_n_axi``, reset the logic of their domains. The flow builds no reset
+tree. The reset nets are ordinary signal nets, buffered by the stock repair
+in the same way as every other net.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Level
-     - Rule
-   * - Leaves
-     - ``buf_8``, at most 24 pins of one unit within 300 um of half
-       perimeter, at the centroid of its pins
-   * - Upper levels
-     - ``buf_16``, at most 6 buffers within 900 um, at their centroid
-   * - Top
-     - One ``inv_8`` beside the mux drives at most four nodes of the
-       active-low tree; the mux drives the inverter and one node
-   * - Limits
-     - At most four levels; every tree pin within the SDC's slew and
-       capacitance limits, or the step stops
-
-At ss, ``buf_8`` reaches 0.5 ns of output slew at 0.20 pF and ``buf_16`` at
-0.32 pF, half the SDC's 1.0 ns limit. A leaf carries 24 clear pins (0.08 pF)
-and up to about 600 um of wire, and an upper buffer six buffer inputs and
-up to about 1,300 um. The mux is the weak point: ``mux2i_4`` is the largest
-inverting mux in the library and reaches 0.5 ns at 0.033 pF, so it drives
-the inverter and one buffer only. The tree nets stay open to later repair,
-since the antenna repair at global routing must put diodes on them, and a
-tree within its limits gives repair nothing else to do.
-
-The core tree has four levels (114 leaves, 32, 8 and 2 buffers) and reaches
-its clear pins 1.76 to 2.25 ns after the mux at ss on placement parasitics.
-The AXI tree has one level of three buffers.
+   * - Stage
+     - Reset nets
+   * - After global placement (stock resize step)
+     - ``repair_design`` buffers each net to the SDC's 1.0 ns slew limit and
+       the library's capacitance limits. ``flow/resize.tcl`` lifts the case
+       analysis on ``test_mode`` for this repair only, since
+       ``repair_design`` skips nets under case analysis and ``test_mode``
+       runs from the south gap to both synchronizers.
+   * - Tree step
+     - The repair after the tree works on propagated clocks and can resize
+       the reset buffers like any other cell.
+   * - Global routing
+     - The stock repair aims 20% inside the slew and capacitance limits on
+       global-route parasitics, and the antenna repair puts diodes on the
+       reset nets where they need them.
+   * - ECO stage
+     - ``repair_design`` works with a 10% margin on the extraction of the
+       routed database.
 
 Timing budgets
 --------------
