@@ -190,6 +190,10 @@ proc eco_round {round} {
   # clock changes that the previous round chose on its final extraction; they are made before
   # any parasitics are set, because an edited net under extracted parasitics stops the
   # estimator (EST-0104)
+  # the incremental global route starts ahead of the clock changes, so that it routes the
+  # nets that they create (e17: a new clock buffer's output net had no guide and stayed open)
+  global_route -start_incremental -allow_congestion
+
   set clock_nets_changed {}
   set clock_cells_resized {}
   set plan $::eco_dir/round[expr {$round - 1}]/clock_changes.txt
@@ -234,7 +238,6 @@ proc eco_round {round} {
   # after an ECO route, some nets that the router touched no longer give the global router
   # a tree to their pins (RSZ-0074 in repair_design; run eco-saved-46), so later rounds
   # estimate new nets from placement, which served there (setup -0.31 to +0.02 ns)
-  global_route -start_incremental -allow_congestion
   if {$round == 1} {
     estimate_parasitics -global_routing
   } else {
@@ -474,7 +477,7 @@ proc eco_route {} {
     $net setNonDefaultRule $rule
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     error "eco left unrouted nets"
   }
   set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
