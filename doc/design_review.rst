@@ -191,10 +191,11 @@ its record lists.
        although data crosses between them.
      - Moderate
      - Clock gates move to their registers before the tree. After it, root
-       buffers stand at both clock pins and delay chains bring every gated
-       branch, early leaf, SRAM clock pin and the ``axi_clk`` tree to the
-       mean of the registers that each exchanges data with. The skew target
-       of 0.27 ns at ss is derived from the scan link's hold budget.
+       buffers stand at both clock pins. Delay chains bring every gated
+       branch and every leaf more than 0.2 ns early to the mean of the
+       ungated registers, and every SRAM clock pin and the ``axi_clk`` tree
+       to the mean of the registers that each exchanges data with. The skew
+       target of 0.27 ns at ss is derived from the scan link's hold budget.
      - ``make clock-report`` and ``make clock-slew`` on run ``clean-46b``, and
        sign-off's clock and hold checks on ``signoff-clean-46b``.
    * - SRAM address, control and data pins were driven over nets of up to
@@ -249,9 +250,10 @@ cases.
    * - The derivation leaves out the derate on the unshared clock path, and
        assumes that skew scales by 2.5 from ff to ss.
      - Moderate
-     - The target is a placement aim, not a limit. Hold is repaired with a
-       margin on global-route parasitics and again on the extraction of the
-       routed layout, and sign-off times every corner.
+     - The target is a budget, not a limit, and the tree steps do not aim
+       at it. Hold is repaired with a margin on global-route parasitics and
+       again on the extraction of the routed layout, and sign-off times every
+       corner.
      - Sign-off hold at ff on ``signoff-clean-46b``.
    * - ``clk`` and ``axi_clk`` share no clock path, so the derate on both
        trees (about 0.14 ns at ff) eats the crossing's hold budget whatever
@@ -287,14 +289,21 @@ cases.
 Clock and reset review
 ----------------------
 
-The clock tree and reset distribution sections were rewritten for release
-1.1 and reviewed against the requirements and the scripts that build them.
-The tree-step figures in the rows come from trials on release 1.0's placed
-database with placement parasitics (record ``runs/clock-trials-1.1.rst``).
-Rows that name run ``clock-f1`` are not covered yet: that run stopped in
-its ECO stage before sign-off (record ``runs/clock-f1.rst``), and only its
-routed database was measured. No release run of these sections has been
-made.
+These cases were found in the planned clock and reset trees, whose scripts
+are kept outside the build in ``flow/planned_trees``. The flow builds both
+clock trees with the stock builder, without dummy loads, balances them with
+delay chains, buffers the reset nets with the stock repair and makes its
+clock changes in the ECO stage (plan, Clock tree and Reset distribution).
+Each row says what the flow does about its case, or that the fix is in the
+planned trees alone. The figures in the cases come from trials of the
+planned trees on release 1.0's placed database with placement parasitics
+(record ``runs/clock-trials-1.1.rst``). Their runs cover no row:
+``clock-f1`` stopped in its ECO stage before sign-off (record
+``runs/clock-f1.rst``) and ``r11a`` at the reset tree's slew check (record
+``runs/repair-layout.rst``).
+Runs ``clean-46b`` and ``r16`` were built with the flow's tree and reset
+steps and the builder's dummy loads, and no run has the ECO stage's
+``clkbuf_4`` for a single register.
 
 .. list-table::
    :header-rows: 1
@@ -310,19 +319,28 @@ made.
        routed wire, over the 150 ps that sign-off allows at register clock
        pins.
      - Serious
-     - The limit is 0.19 ns at ss (about 0.125 ns at tt), checked at every
-       pin that the leaf drives, SRAM clock pins included. The level above
-       the leaves is held to 0.30 ns at its output.
-     - ``make clock-slew`` at tt and sign-off's clock check on run
-       ``clock-f1``.
+     - The trim is a step of the planned trees alone, where the limit is
+       0.19 ns at ss (about 0.125 ns at tt) at every pin that a leaf drives
+       and 0.30 ns at the level above. The flow sizes no tree buffer down.
+       Its ECO stage gives the next size to a clock delay buffer whose load
+       pins exceed 0.22 ns at ss, and stops if a register that it gave a
+       ``clkbuf_4`` of its own reads more than 0.20 ns at ss at its clock
+       pin.
+     - Sign-off's clock check on ``signoff-r16``, which fails only at the two
+       registers that the ECO stage of ``r16`` hung directly on a net above
+       the leaves (158.1 ps at tt). Not covered for the ``clkbuf_4`` of a
+       register's own.
    * - SRAM clock pins were grafted onto leaves up to 605 um away, two of
        them onto one leaf, since the ranking counted distance at 0.2 ns/mm.
        The stub slows the leaf's own registers and adds slew at their pins.
      - Serious
-     - Distance counts 0.8 ns/mm more in the ranking, and a net that carries
-       an SRAM takes no second one.
-     - The graft lines of the tree step on run ``clock-f1``, ``make
-       clock-slew``.
+     - The flow grafts no SRAM clock pin. The pins stay in the tree that the
+       builder makes for the gates and SRAMs, and the balance step matches
+       each ``clk0`` with a delay chain at the pin, after moving a late pin
+       up to the input net of its driver, one buffer at a time. In the
+       planned trees, distance counts 0.8 ns/mm more in the ranking, and a
+       net that carries an SRAM takes no second one.
+     - ``make clock-report`` and ``make clock-slew`` on run ``clean-46b``.
    * - The skew target took a ss to ff ratio of 2.5 and the CTS repair's
        0.05 ns hold margin. The clock buffers scale 2.2 to 2.5, the repair
        after global routing keeps 0.10 ns, and the derate on unshared clock
@@ -330,53 +348,65 @@ made.
        out, so a scan link holds without a hold cell only to about 0.13 ns
        of skew at ss.
      - Moderate
-     - The target stays at 0.27 ns at ss. Links between 0.13 and 0.27 ns of
-       skew take hold cells, which the repair inserts and the record counts.
-     - Hold cell count and ``make clock-report`` on run ``clock-f1``.
+     - The target stays at 0.27 ns at ss, and the tree steps do not aim at
+       it. Links with more than about 0.13 ns of skew take hold cells, which
+       the repair inserts and the record counts.
+     - Hold cell count in the record of run ``clean-46b``, ``make
+       clock-report`` on it and sign-off hold on ``signoff-clean-46b``.
    * - Sizing down can only delay a subtree, so the early tail of the tree
        stays where the builder left it (2.97 to 3.06 ns against a mean of
        3.58 ns at ss in the trials).
      - Moderate
-     - The early tail was six registers that the builder hung on branching
-       buffers; they move to the nearest leaf (0.770 to 0.534 ns at the tree
-       step). The rest of the spread is in the builder's upper levels, and
-       the skew target is listed as missed with its figure.
-     - ``make clock-report`` on run ``clock-f1``.
+     - The flow sizes no tree buffer down. Ungated registers on one clock
+       net, a leaf or a branching buffer, whose mean latency is more than
+       0.2 ns below that of all ungated registers get a delay chain ahead of
+       their clock pins. Registers under a clock gate move only with their
+       whole branch. The rest of the spread is in the builder's upper
+       levels, and the skew target is listed as missed with its figure.
+     - ``make clock-report`` on run ``clean-46b``.
    * - The ``axi_clk`` chain is matched at ss only. Its delay cells scale
        2.67 from ss to ff against about 2.5 for the ``clk`` tree, so it runs
        early at ff. It could also overshoot, since a chain only grows.
      - Moderate
-     - The coarse cells stop short of the target by up to one cell, and
-       ``clkbuf_4`` finish it. The crossings keep their 0.30 ns of hold
-       uncertainty, and the flow repairs hold on them.
-     - ``make clock-report`` at ss and ff and sign-off hold on run
-       ``clock-f1``.
+     - The coarse delay cells are in the planned trees alone. The flow's
+       chain is of ``clkbuf_4``, like every delay chain. It is matched at ss
+       and ends within half a step of its target, and a first buffer that
+       overshoots by more than it gains is removed again. The crossings keep
+       their 0.30 ns of hold uncertainty, and the flow repairs hold on them.
+     - ``make clock-report`` at ss and ff on the routed database of
+       ``release-1.0.1b`` (record ``runs/clock-f1.rst``) and sign-off hold in
+       ``func`` on ``signoff-clean-46b``.
    * - The reset tree finds its driver as the one mux behind each
        synchronizer. A synthesis that merges or duplicates that mux leaves
        none or two.
      - Minor
-     - The tree step stops with an error (FLW 951) rather than building a
-       wrong tree, so the case cannot pass unseen.
-     - The tree step of every run.
+     - The flow builds no reset tree and looks for no mux. The reset nets
+       are ordinary signal nets, which the stock repair buffers from
+       whatever drives them. The planned reset tree stops with an error
+       (FLW 951) in this case.
+     - Sign-off's recovery and removal slack on ``signoff-clean-46b``.
    * - The reset trees were built before the clock tree and kept from later
        repair. Their slew is checked on placement parasitics only (0.64 to
        0.75 ns at the mux and inverter), and recovery and removal are
        quoted with ideal clocks. Kept from repair, they also stopped the
        antenna repair of global routing (ODB-0373 on ``rst_n_core``).
      - Moderate
-     - The tree nets stay open to repair, so antenna diodes and any slew
-       repair reach them. Sign-off's slew and capacitance check and its
-       recovery and removal items judge the routed trees.
-     - Sign-off on run ``clock-f1``.
+     - The flow builds no reset tree. The reset nets are buffered by the
+       stock repair after placement, after the clock tree, in global routing
+       with its antenna diodes, and in the ECO stage on the extraction of
+       the routed layout. Sign-off's electrical check and its recovery and
+       removal slack judge the routed nets.
+     - Sign-off on ``signoff-clean-46b`` and ``signoff-r16``.
    * - The clock gates arrive 1.7 to 2.0 ns before their registers, which
        the enable paths from ungated registers lose, and ``sdlclkp_1`` is
        weak after moving up to 512 um.
      - Minor
-     - The gate drives the root buffer of its own branch beside it. The
-       enable paths are judged by sign-off's gating checks.
-     - Sign-off gating slack on run ``clock-f1``.
+     - Each gate is moved to the centroid of its registers before the tree,
+       and the builder makes its branch below it. The enable paths are
+       judged by sign-off's gating slack.
+     - Sign-off slack on ``signoff-clean-46b`` and ``signoff-r16``.
    * - With ``test_mode`` at 1 the path from ``rst_n`` through the mux and
-       the tree is timed in no mode.
+       the reset nets is timed in no mode.
      - Minor
      - The integration notes ask for the reset pins to be released in test
        mode only with both clocks stopped.
