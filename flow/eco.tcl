@@ -279,6 +279,7 @@ proc eco_round {round} {
   # 0.12 ns is the limit that flow/views.sh writes into the run-time liberty.
   set sram_limit 0.12
   set sram_fixes 0
+  set ::eco_sram_direct {}
   set sram_reroutes {}
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == input"] {
     if {[string match clk* [get_property $pin lib_pin_name]] || [get_property $pin slew_max] <= $sram_limit} continue
@@ -319,6 +320,7 @@ proc eco_round {round} {
       }
     }
     puts "eco: [get_full_name $pin] is routed again with [expr {[llength $sram_reroutes] - $listed - 1}] nets whose guides cross the box to its driver"
+    lappend ::eco_sram_direct [[$iterm getNet] getName] [list $x1 $y1 $x2 $y2]
     if {$input_slew <= $sram_limit} continue
     set name eco_sram_input_${round}_$sram_fixes
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] $name]
@@ -411,6 +413,28 @@ proc eco_round {round} {
   }
   puts "eco: round $round, $clock_nets of them clock leaf nets"
   global_route -end_incremental -allow_congestion
+
+  # The global router sends such an SRAM pin's net round the crowded cells along the macro's
+  # edge again however many nets around it are routed again (e17: guides 140 um along met3 for
+  # a driver 30 um away), so its guides are replaced by one box on every layer between the
+  # pin and its driver, on the global-routing grid.
+  set grid [$block getGCellGrid]
+  set pitch_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set pitch_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  foreach {net_name box} $::eco_sram_direct {
+    lassign $box x1 y1 x2 y2
+    set rect [odb::new_Rect [expr {$x1 / $pitch_x * $pitch_x}] [expr {$y1 / $pitch_y * $pitch_y}] \
+      [expr {($x2 / $pitch_x + 1) * $pitch_x}] [expr {($y2 / $pitch_y + 1) * $pitch_y}]]
+    set net [$block findNet $net_name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach layer_name {li1 met1 met2 met3 met4} {
+      set layer [[[ord::get_db] getTech] findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    puts "eco: $net_name guided in one box from ([$rect xMin], [$rect yMin]) to ([$rect xMax], [$rect yMax])"
+  }
   eco_route
   check_placement
   global_connect
