@@ -335,7 +335,40 @@ proc eco_round {round} {
     $buffer setPlacementStatus PLACED
     incr sram_fixes
   }
-  puts "eco: round $round, [llength $sram_reroutes] sram input nets routed again"
+  # sram outputs: a read data net over 90% of the pin's 0.02756 pF limit (r17: dout0[5] of
+  # region 2, half 1, at 0.0288 pF after routing, which repair_design left) gets a buf_4
+  # beside the macro that drives its loads
+  set output_fixes 0
+  set scene [sta::cmd_scene]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set load_cap [$net capacitance $scene max]
+    if {$load_cap <= 0.9 * 0.02756e-12} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set db_net [$iterm getNet]
+    set macro [$iterm getInst]
+    lassign [$iterm getAvgXY] - x y
+    set box [$macro getBBox]
+    set halo [expr {round(($::env(MACRO_HALO_UM) + 1.0) * [$block getDbUnitsPerMicron])}]
+    set y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - 2 * $halo : [$box yMax] + $halo}]
+    set name eco_sram_output_${round}_$output_fixes
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+    set out_net [odb::dbNet_create $block eco_sram_output_net_${round}_$output_fixes]
+    foreach load [$db_net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      $load disconnect
+      $load connect $out_net
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm X] connect $out_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_reroutes [$db_net getName] [$out_net getName]
+    puts [format "eco: %s drives %.4f pF, and gets %s beside it" [get_full_name $pin] [expr {$load_cap * 1e12}] $name]
+    incr output_fixes
+  }
+  puts "eco: round $round, [llength $sram_reroutes] sram nets routed again, $output_fixes sram outputs buffered"
   puts "eco: round $round, $sram_fixes sram inputs over $sram_limit ns get a buffer ahead of their driver"
   foreach inst $locked {
     set name [$inst getName]
