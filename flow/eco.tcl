@@ -226,6 +226,39 @@ proc eco_round {round} {
     close $file
   }
 
+  # clock buffers that drive nothing go, with buffers that then drive nothing in turn (r17:
+  # delaybuf_8_clk and delaybuf_27_clk of the tree step's macro branch, left behind when the
+  # balance step moved SRAM clock pins up the tree)
+  set idle_found 1
+  while {$idle_found} {
+    set idle_found 0
+    foreach inst [$block getInsts] {
+      if {![string match sky130_fd_sc_hd__clk*buf* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL"} continue
+      set output_net [$output getNet]
+      set loads 0
+      if {$output_net ne "NULL"} {
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        incr loads [llength [$output_net getBTerms]]
+      }
+      if {$loads} continue
+      set input_net [$input getNet]
+      puts "eco: round $round, [$inst getName] drives nothing and is removed"
+      odb::dbInst_destroy $inst
+      if {$output_net ne "NULL"} {
+        odb::dbNet_destroy $output_net
+      }
+      if {$input_net ne "NULL"} {
+        lappend clock_nets_changed [$input_net getName]
+      }
+      set idle_found 1
+    }
+  }
+
   # the routed wires read from the extraction, new nets from global routing: with placement
   # estimates under the extracted wires, repair_timing stops with EST-0104; the previous
   # round's extraction after its route is this database's, and is read again
@@ -391,7 +424,10 @@ proc eco_round {round} {
   # cells only the nets of pins that the repair connected elsewhere
   set changed_nets [dict create]
   foreach net_name [concat $sram_reroutes $clock_nets_changed] {
-    dict set changed_nets $net_name [$block findNet $net_name]
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set changed_nets $net_name $net
+    }
   }
   set changed 0
   foreach inst [$block getInsts] {
