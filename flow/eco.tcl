@@ -375,7 +375,7 @@ proc eco_round {round} {
   set scene [sta::cmd_scene]
   foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8"] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
+    if {$net eq "" || $net eq "NULL"} continue
     set load_cap [$net capacitance $scene max]
     if {$load_cap <= 0.9 * 0.02756e-12} continue
     set iterm [sta::sta_to_db_pin $pin]
