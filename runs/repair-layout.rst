@@ -365,3 +365,90 @@ Three own checks ran on ``r16`` with ``signoff-r16``'s parasitics::
 Not run on ``r16``: ``make scan-shift``, ``cell-classes``, ``clock-power``,
 the hand-off views and their read-back, and ``make signoff`` with
 ``--release`` from a clean checkout.
+
+Misses of ``r16`` and their causes
+----------------------------------
+
+Three misses of ``r16`` were traced on its final database with
+``signoff-r16``'s parasitics:
+
+* Clock slew at the moved registers. The whole level-6 net that each moved
+  register was hung on reads 0.249 ns at ss and 158 ps at tt at every pin,
+  the clock buffer inputs included (``clknet_6_13__leaf_clk_regs``), so any
+  register hung directly on a net above the leaves breaks the 150 ps limit.
+  The ECO stage now gives such a register a ``clkbuf_4`` of its own on the
+  net one or two levels up, and each round stops the stage if a moved clock
+  pin reads more than 0.20 ns at ss.
+* ``din0[3]`` of region 2, half 1. Its driver is 30 um from the pin, but the
+  net leaves the pin on met3 and runs 95 um west along the macro's edge
+  before it turns north (0.041 pF, against 0.007 to 0.008 pF for the other
+  SRAM input nets). A ``buf_16`` in place of the ``buf_12`` changed nothing
+  (0.14 ns at the pin). The global router's guides take that path, so
+  routing the net again, with its neighbours (7 nets) or with every net whose
+  guides cross the box to its driver (65 nets), gave the same detour (test
+  ``e17``). The ECO stage now replaces that net's guides with one box on
+  every layer between pin and driver.
+* 695 idle clock tree cells: the tree builder's dummy loads. The tree is now
+  built with ``-dont_use_dummy_load``.
+
+``e17``: the ECO stage on ``r16``'s routed database
+--------------------------------------------------
+
+``make eco`` stage only (no fill or final steps) on a copy of ``r16``'s
+``eco/routed.odb``, ECO on 6 threads, beside other runs. At 380b4b8 the
+two launch registers took a ``clkbuf_4`` each on ``clknet_5_17_0_clk_regs``
+and ``clknet_5_6_0_clk_regs`` (two levels up, 0.51 and 0.52 ns earlier before
+wires), and round 2 ended with::
+
+   worst slack max 0.05
+   worst slack min 0.05
+   eco: round 2 misses after routing (setup, hold, slew, capacitance endpoints): 0 0 1 0
+   eco: round 2, moved clock pin u_rls.g_lane\[1\].u_lane.tree_enable$_DFF_PN0_/CLK at 0.053 ns at ss, from eco_clock_buf_2_1
+
+The slew miss left was ``din0[3]``. A first try at d836339 stopped in round
+2 with an unrouted net: the new buffer's net was made before the incremental
+global route started and got no guide, so the route now starts first. With
+the guide box (3363d32) ``din0[3]`` was within its limit after round 1, and
+round 2 ended with no miss of any kind (setup +0.00 ns, hold +0.05 ns on the
+stage's extraction).
+
+``r17``: the tree without dummy loads
+-------------------------------------
+
+``r16``'s placed database (``3_place``, built at 01af170, whose synthesis,
+floorplan and placement inputs equal main's), then the tree step at e728649
+(``-dont_use_dummy_load``), global and detailed routing, and the ECO stage at
+380b4b8, 8 threads with the ECO on 14. The builder added no dummy load
+(``clk_regs`` 579 leaf buffers, depth 7). Setup after the tree step was
+-0.073 ns (``r16``: 0.000). The ECO started at -0.23 ns with 530 slew and 3
+capacitance misses; round 1 ended at -0.24 ns and gave the four
+``tree_enable`` registers a ``clkbuf_4`` each two levels up; round 2 ended
+with::
+
+   worst slack max 0.13
+   worst slack min 0.06
+   eco: round 2 misses after routing (setup, hold, slew, capacitance endpoints): 0 0 1 1
+
+The four moved clock pins read 0.051 to 0.055 ns at ss. The slew miss is
+``din0[10]`` of region 2, half 1 (0.17 ns at ss), and the capacitance miss
+``dout0[5]`` of the same macro (0.03 pF); this run had no guide box yet.
+
+Sign-off of ``r17`` (``signoff run --record -j 14`` from the project
+checkout, run ``signoff-r17``, 26 minutes)::
+
+   FAIL  electrical   15 of 19 items passed
+           fail capacitance/shift/ss_100C_1v60: 1 pins over; worst u_buffer.g_region[2].g_half[1].u_sram.u_macro/dout0[5] 28.84 fF (at most 27.56)
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*: nothing fails under the pending row irc_combiner:clocks:slew/*: remove the row
+   SIGNOFF FAIL irc_combiner (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The clock slew now passes; the clocks group failed only on its stale pending
+row. Setup +0.133 ns at ss, hold +0.059 ns at ff, 113.4 mW (``r16``: 117.3,
+with the dummy loads), 578,540 um2 of cells. The ``--record`` wrote
+``runs/signoff.csv``. ``make clock-report`` on it failed on two clock
+buffers that drive nothing (``delaybuf_8_clk``, ``delaybuf_27_clk``): the
+tree step's buffers on the SRAM branch, left behind when the balance step
+moves an SRAM clock pin up the tree. The ECO stage now removes idle clock
+buffers, and a buffer that becomes idle in turn (``delaybuf_9_clk``), and
+gives an SRAM read data net over 90% of its 0.02756 pF limit a ``buf_4``
+beside the macro.

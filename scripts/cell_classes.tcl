@@ -20,8 +20,8 @@ if {$block eq "NULL"} {
 }
 
 # rules in order, the first match decides: class, rule, test, pattern
-# the names are the prefixes that cts and the resizer gave in route-d30 and eco4-d30, and
-# those of flow/resize.tcl and flow/scan_stitch.tcl, which these runs predate or lack;
+# the names are the prefixes that cts and the resizer gave in route-d30, eco4-d30 and r17, and
+# those of flow/resize.tcl, flow/scan_stitch.tcl and flow/eco.tcl;
 # a prefix that no rule knows fails the check rather than land in a class unseen
 set rules {
   macros  block    block   {}
@@ -35,6 +35,7 @@ set rules {
   clock   clkload  name    {^clkload[0-9]+$}
   clock   delaybuf name    {^delaybuf_[0-9]+_}
   clock   eco      name    {^eco_clock_delay_[0-9]+$}
+  clock   eco_buf  name    {^eco_clock_buf_[0-9]+_[0-9]+$}
   clock   net      clock   {}
   repair  place    name    {^place[0-9]+$}
   repair  wire     name    {^wire[0-9]+$}
@@ -45,6 +46,8 @@ set rules {
   repair  rebuffer name    {^rebuffer[0-9]+$}
   repair  sram     name    {^sram_drive_[0-9]+$}
   repair  eco_sram name    {^eco_sram_input_[0-9]+_[0-9]+$}
+  repair  eco_out  name    {^eco_sram_output_[0-9]+_[0-9]+$}
+  repair  split    name    {^split[0-9]*$}
   repair  scan     name    {^scan_out_buffer_}
   hold    hold     name    {^hold[0-9]+$}
   hold    delay    master  {__dly(gate|metal)}
