@@ -854,8 +854,9 @@ graft those on afterwards, are kept outside the build in
        hold are repaired on placement parasitics with the 0.05 ns hold
        margin of ``HOLD_SLACK_MARGIN``, and the placement is legalized.
    * - ECO stage (``flow/eco.tcl``)
-     - Clock delay buffers are sized up and launch registers of failing
-       paths get a clock buffer of their own, as described below.
+     - Clock buffers that drive nothing are removed, clock delay buffers
+       are sized up and launch registers of failing paths get a clock
+       buffer of their own, as described below.
 
 Every delay chain is grown the same way, from ``clkbuf_4`` cells named
 ``clock_delay_buf``. One buffer is inserted and its delay measured, further
@@ -873,7 +874,10 @@ sets the same range for the nets that it routes again.
 
 After detailed routing the ECO stage repairs on an extraction of the routed
 database and routes again only the nets it changes, so the clock wires stay
-as extracted. Every round but the last chooses two kinds of clock change on
+as extracted. Each round first removes every clock buffer that drives
+nothing, and then any buffer that this leaves without a load. The balance
+step leaves such buffers when it moves an SRAM clock pin up from the tree
+step's delay buffer that drove it alone. Every round but the last chooses two kinds of clock change on
 its final extraction, and the next round makes them before any parasitics
 are set:
 
@@ -1095,7 +1099,13 @@ The strongest driver at a bare pin gives 0.045 ns at ss and 0.031 ns at tt
 The flow's copy of the Liberty holds every SRAM input to 0.12 ns at every
 corner instead, which leaves room for the wire from the buffer to pins on
 the macro's side edges, and ``scripts/sram_slew.sh`` checks it on the final
-layout at every corner. Sign-off holds the listed pins to the SDC's 1.0 ns.
+layout at every corner. The ECO stage repairs a pin over that limit. A slow
+edge into the driver gets a ``buf_8`` ahead of it, and the pin's net is
+routed again inside one guide box on every layer between pin and driver,
+with every net whose guides cross that box, because the global router can
+send it along the crowded macro edge. A read data net whose load exceeds 90%
+of the output pin's 0.02756 pF limit gets a ``buf_4`` beside the macro that
+drives the net's loads. Sign-off holds the listed pins to the SDC's 1.0 ns.
 SRAM setup and hold figures are extrapolated estimates.
 
 Signals are routed on met1 to met4. The grid has met1 rails, met4 straps over

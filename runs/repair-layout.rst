@@ -392,7 +392,7 @@ Three misses of ``r16`` were traced on its final database with
   built with ``-dont_use_dummy_load``.
 
 ``e17``: the ECO stage on ``r16``'s routed database
---------------------------------------------------
+---------------------------------------------------
 
 ``make eco`` stage only (no fill or final steps) on a copy of ``r16``'s
 ``eco/routed.odb``, ECO on 6 threads, beside other runs. At 380b4b8 the

@@ -379,3 +379,33 @@ instances after placement, taps excluded.
      - 0 (DRC 3 of 3)
      - 585,734
      - 44,741 synthesized
+   * - ``e17``
+     - ``r16``'s routed database, ECO stage only at 380b4b8 and 3363d32 (launch registers on a ``clkbuf_4`` of their own, SRAM guide box), 6 threads
+     - ECO stage
+     - +0.05 (380b4b8), +0.00 (3363d32), on the stage's extraction
+     - 
+     - +0.05
+     - 
+     - 
+     - 
+     - 
+   * - ``r17``
+     - ``r16``'s ``3_place``, tree step at e728649 (no dummy loads), ECO at 380b4b8, 8 threads, ECO on 14
+     - final database; ``signoff-r17``: FAIL on ``electrical`` (``dout0[5]`` 28.84 fF against 27.56) and a stale pending row
+     - +0.133
+     - 0
+     - +0.059 at ff
+     - 0
+     - 0 (DRC 3 of 3)
+     - 578,540
+     - 44,741 synthesized, 63,526 placed
+   * - ``r17b``
+     - ``r17``'s routed database, ECO stage only at 0b7a4f6 (idle clock buffers removed, SRAM guide box and output buffers), 6 threads
+     - ECO stage
+     - ⟨R17B⟩
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

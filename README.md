@@ -298,37 +298,42 @@ apply.
   edge, and the ECO stage's incremental global route then stopped with
   GRT-0228 (usage wrapped below zero at the corner of a macro; run `r14a`).
   The flow keeps 15% and places with routability-driven global placement.
-- The ECO stage's clock move puts a launch register on an upper tree net;
-  the move is judged on timing alone, and in `r16` the new branches gave
-  158.1 ps of clock slew at tt at the two moved clock pins, over the 150 ps
-  limit. A third ECO round stopped in the resizer in both runs that tried
-  one (RSZ-0074 in `r16`, signal 11 in `r14c`).
+- The ECO stage chooses a launch register's own clock buffer on a fixed
+  0.25 ns estimate of the buffer's delay at ss, and the buffer adds a branch
+  to a net two levels above the leaves, whose other registers it delays a
+  little. A register hung directly on such a net reads about 158 ps of slew
+  at tt (run `r16`), so the stage never does that, and it stops if a moved
+  clock pin reads more than 0.20 ns at ss. A third ECO round stopped in the
+  resizer in both runs that tried one (RSZ-0074 in `r16`, signal 11 in
+  `r14c`), so the stage runs two, and the second makes no clock change.
 - After an ECO route, the global router gives no tree to the pins of some
   nets that the router touched (RSZ-0074 in repair_design, also after a
   full global route; run `eco-saved-46`), so ECO rounds after the first
   estimate new nets from placement. The cause was not settled.
-- In the 1.0.1 layout, `flow/scan_stitch.tcl` left behind the tie buffer
-  that synthesis put ahead of each `scan_out` port, under the port's name,
-  and the ECO stage's last step removed the 16 cells (`flow/eco_sweep.tcl`).
-  The stitch script now removes them (16 cells at the place stage); no
-  signed-off layout has that yet.
+- An SRAM input net over its 0.12 ns limit gets one guide box between pin
+  and driver in the ECO stage, because the global router sends it along the
+  macro's edge however many nets around it are routed again (run `e17`:
+  `din0[3]`, 95 um of met3 for a driver 30 um away). Why the cells north of
+  that pin are full for the router was not settled; the pin lies 1.1 um
+  from a VDD met4 strap that starts 3.3 um above the macro.
 - Resize after global placement takes 35 to 48 minutes in one thread,
   most of it in delay calculation on long nets.
-- The 0.12 ns SRAM limit is read on the driver's 20 to 80% slew scale; the
-  SRAM's Liberty uses 10 to 90%, and whether the timer converts between them
-  at the pin was not checked.
+- The 0.12 ns SRAM limit is read at the pin, where the timer appears to
+  convert the driver's 20 to 80% slew to the SRAM's 10 to 90% scale: on
+  `din0[3]` of `r16` the `buf_12` output read 0.11 ns and the pin 0.14 ns at
+  ss over about 200 ohm and 0.04 pF of wire, which adds only a few ps, and
+  0.11 x 0.8 / 0.6 is 0.147. This was reasoned from one net, not checked in
+  the timer's code.
 - The Liberty views' clock-to-output arcs hold the late derated delay
   divided by 1.05, so they equal sign-off's only where the chip gives the
   block's cell the same 0.95 and 1.05 cell-delay derates that the hand-off
   SDC sets (integration notes). One table cannot carry both the early and
   the late delay.
-- Three clock delay buffers of 1.0's `flow/clock_balance.tcl`
-  (`delaybuf_7_clk`, `delaybuf_8_clk`, `delaybuf_17_clk`) drive nets with no
-  load in the 1.0.1 layout. They time nothing and cost a little clock power;
-  the SPEF read-back found them among the drivers with no wire. `make
-  clock-report` fails on a tree cell that drives nothing (611 in the 1.0.1
-  layout, counting the dummy loads), and main's flow has 1.0.1's tree steps
-  again, so it is expected to fail on main's layout too.
+- When the balance step moves an SRAM clock pin up the tree, the tree
+  step's delay buffer that drove it can be left driving nothing (`r17`:
+  `delaybuf_8_clk` and `delaybuf_27_clk`, and `delaybuf_9_clk` behind
+  them; 1.0.1 has three such buffers). The ECO stage removes them and routes
+  their input nets again; the balance step itself still leaves them.
 - The RLS engine is 28,843 cells against an estimate of 16,500, so the block
   is about a quarter above its planned size at the smallest multiplier count.
   The repaired RTL synthesizes to 44,703 cells (run `r10c`; 1.0.1: 42,993).
