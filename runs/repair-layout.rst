@@ -452,3 +452,23 @@ moves an SRAM clock pin up the tree. The ECO stage now removes idle clock
 buffers, and a buffer that becomes idle in turn (``delaybuf_9_clk``), and
 gives an SRAM read data net over 90% of its 0.02756 pF limit a ``buf_4``
 beside the macro.
+
+``r17b``: the ECO stage again on ``r17``'s routed database
+----------------------------------------------------------
+
+``make eco`` stage only on a copy of ``r17``'s ``eco/routed.odb`` at
+0b7a4f6, ECO on 6 threads. A first start stopped in round 1 on an SRAM
+output with no net (``dout1[0]``, for which ``get_nets`` gives ``NULL``),
+fixed in 0b7a4f6. Round 1 removed ``delaybuf_8_clk``, ``delaybuf_9_clk``
+and ``delaybuf_27_clk``, buffered three read data nets (``dout0[5]`` of
+region 2, half 1 at 0.0274 pF among them), routed ``din0[10]`` of the same
+macro in its guide box with 57 nets around it, and ended with no slew or
+capacitance miss; round 2 gave the four ``tree_enable`` registers their
+buffers and ended with::
+
+   worst slack max 0.13
+   worst slack min 0.06
+   eco: round 2 misses after routing (setup, hold, slew, capacitance endpoints): 0 0 0 0
+
+The moved clock pins read 0.051 to 0.055 ns at ss. No fill, final steps or
+sign-off were run on this copy.

@@ -402,9 +402,9 @@ instances after placement, taps excluded.
    * - ``r17b``
      - ``r17``'s routed database, ECO stage only at 0b7a4f6 (idle clock buffers removed, SRAM guide box and output buffers), 6 threads
      - ECO stage
-     - ⟨R17B⟩
+     - +0.13 on the stage's extraction
      - 
-     - 
+     - +0.06
      - 
      - 
      - 
