@@ -376,8 +376,7 @@ with its SRAM macros is read from `$PDK_ROOT`. Results go to `build/`.
 |---|---|
 | `make test` | The test command: model tests, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the X check, the own checks on their bad inputs, and the flow through global placement with the floorplan check and the early sign-off |
 | `make final` | The flow from RTL to GDS in `build/flow`; the ECO is a stage of its own between detailed routing and fill, on 14 threads (`ECO_CORES`), the rest on 8 |
-| `make eco` | The ECO stage again from the saved routed database (`eco/routed.odb`): its rounds, each in a session of its own, and its sweep, then fill and the final steps |
-| `make eco-sweep` | Only the ECO stage's last step again, on its last round's database, then fill and the final steps |
+| `make eco` | The ECO stage again from the saved routed database (`eco/routed.odb`): its rounds, each in a session of its own, then fill and the final steps |
 | `make signoff RUN=name` | The flow, `signoff run --release` with every check on 14 cores with its figures recorded, the project's own checks on the final database and their bad inputs, the hand-off views and reports, and their read-back, which must pass (record `runs/handoff-readback-name.rst`); `RUN` defaults to the commit |
 | `make handoff HANDOFF_RUN=name` | GDS, LEF, Liberty for each corner, netlists, SPEF, SDC for each mode and corner, and the passing sign-off's reports with an index, in `build/handoff` |
 | `make handoff-readback HANDOFF_RUN=name` | Reads each view back once, compares its boundary slacks with sign-off's within 10 ps, and writes a record in `runs/` |
