@@ -302,8 +302,9 @@ planned trees on release 1.0's placed database with placement parasitics
 ``runs/clock-f1.rst``) and ``r11a`` at the reset tree's slew check (record
 ``runs/repair-layout.rst``).
 Runs ``clean-46b`` and ``r16`` were built with the flow's tree and reset
-steps and the builder's dummy loads, and no run has the ECO stage's
-``clkbuf_4`` for a single register.
+steps and the builder's dummy loads. Release 1.1 (run ``release-1.1``) has
+the tree without dummy loads and the ECO stage's ``clkbuf_4`` for each of
+four launch registers.
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +327,10 @@ steps and the builder's dummy loads, and no run has the ECO stage's
        pins exceed 0.22 ns at ss, and stops if a register that it gave a
        ``clkbuf_4`` of its own reads more than 0.20 ns at ss at its clock
        pin.
-     - Sign-off's clock check on ``signoff-r16``, which fails only at the two
-       registers that the ECO stage of ``r16`` hung directly on a net above
-       the leaves (158.1 ps at tt). Not covered for the ``clkbuf_4`` of a
-       register's own.
+     - Sign-off's clock check on ``release-1.1`` (133.9 ps at tt, the moved
+       clock pins at 0.051 to 0.055 ns at ss), and on ``signoff-r16``, which
+       failed only at the two registers that the ECO stage of ``r16`` hung
+       directly on a net above the leaves (158.1 ps at tt).
    * - SRAM clock pins were grafted onto leaves up to 605 um away, two of
        them onto one leaf, since the ranking counted distance at 0.2 ns/mm.
        The stub slows the leaf's own registers and adds slew at their pins.

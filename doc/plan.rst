@@ -903,10 +903,10 @@ the clock pin of every moved register on its extraction and stops the stage
 if one exceeds 0.20 ns at ss. That is about 127 ps at tt, since tt slews on
 the tree's nets are about 0.63 of those at ss (run ``r16``).
 
-Run ``clean-46b`` was built with the same tree steps, except that its tree
-still had dummy loads. On placement parasitics its balance step ended with::
+In run ``release-1.1`` the balance step ended on placement parasitics
+with::
 
-   clock latency: ungated 4.520 ns, gated 4.465 ns, axi_clk 4.448 ns against 4.562 ns
+   clock latency: ungated 4.543 ns, gated 4.581 ns, axi_clk 4.668 ns against 4.548 ns
 
 Its insertion delays on sign-off's parasitics are listed in
 ``doc/clocks.rst``.
@@ -925,7 +925,8 @@ derate on the unshared part of two clock paths is left out. With those, a
 link holds without a hold cell only to about 0.13 ns of skew at ss.
 
 The steps above balance mean latencies and do not aim at this target. The
-``clk`` flops of run ``clean-46b`` spread 0.968 ns at ss, and every scan
+``clk`` flops of run ``release-1.1`` spread 0.852 ns at ss (``make
+clock-report``; 0.968 ns in ``clean-46b``), and every scan
 link whose capture clock is later than its budget is given hold cells by
 the repair.
 

@@ -409,3 +409,13 @@ instances after placement, taps excluded.
      - 
      - 
      - 
+   * - ``release-1.1``
+     - ``make signoff RUN=release-1.1`` of 92f5cca in a fresh clone, 8 threads, ECO on 14
+     - release: SIGNOFF PASS with ``--release``, every own check and the views
+     - +0.134
+     - 0
+     - +0.059 at ff
+     - 0
+     - 0 (DRC 3 of 3)
+     - 578,520
+     - 44,741 synthesized, 63,535 placed
