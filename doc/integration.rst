@@ -176,11 +176,13 @@ nothing is counted twice:
   The early value is then no later than sign-off's at any output, because
   every output path has one route from the clock pin.
 
-Read back this way under a test top, every port group of both modes at the
-three corners lies within 1 ps of sign-off (record
-``runs/handoff-readback-clean-46b-derated.rst``), so no pessimism is left to
-allow for. A chip that applies a larger derate to the block's cell makes only
-the clock-to-output arcs slower.
+Read back this way under a test top, the views of run ``release-1.1`` lie
+within 4 ps of sign-off at 34 of the 36 port groups and corners of both
+modes, 31 of them within 1 ps. The ``sb_*`` output hold reads up to
+12 ps lower from the views than from sign-off (at ff), so the views are
+pessimistic there by that much (record
+``runs/handoff-readback-release-1.1.rst``). A chip that applies a larger
+derate to the block's cell makes only the clock-to-output arcs slower.
 
 Resets
 ------

@@ -9,117 +9,58 @@ trellis. It is one flat hard block on sky130hd at 80 MHz.
 
 ![routed layout, macros in two rows around the logic band](doc/layout.png)
 
-**Release 1.0.1** is commit c24e427 (tag `release-1.0.1`), made by run
-`release-1.0.1b` (record `runs/release-1.0.1.rst`): `make signoff
-RUN=release-1.0.1b` in a fresh clone with an empty `HOME`, on 8 threads with
-the ECO stage on 14, started once and never restarted. It rebuilt every
-stage, and its final database has the SHA-256 of release 1.0's
-(`afc749c8ebafe5853c8a211c7d9f2a355e16181828f64c14e44e94731d1d7dd3`); its GDS
-equals 1.0's apart from the header dates (KLayout's LayoutDiff). Sign-off
-ended in `SIGNOFF PASS irc_combiner: 29 passed; not applicable: lock,
-frozen, rebuilt, levels, faults` with `--release`, with 1.0's figures, and
-`signoff run --only lock` from the project checkout passed. Every own check
-passed, the views and their reports were written, and the views read back
-within 1 ps of sign-off at all 36 port groups (record
-`runs/handoff-readback-release-1.0.1b.rst`). The whole run took 3 h 51 min,
-the flow 2 h 35 min of it.
-The layout and every figure in the table below are release 1.0's and
-1.0.1's alike.
-
-**Main is laid out but not signed off.** Its RTL carries functional repairs
-of 1.0.1 (see "Repairs on main" below). Run `r16` built its layout in a fresh
-clone on 8 threads: `make final` at commit 01af170 up to detailed routing,
-then `make eco` at b31a8af, whose ECO stage moves the clock of two launch
-registers one tree level up (record `runs/repair-layout.rst`). The flow
-files of b31a8af and of every later commit are those of the run. Sign-off of
-that layout from the project checkout (`signoff run --record -j 14`, run
-`signoff-r16`) passed every group but `clocks`, which fails on the clock slew
-at tt: 158.1 ps against 150 ps at the clock pins of the two moved registers
-(2 of 7,045 pins). Setup and hold close at every corner. Main therefore has
-no SIGNOFF PASS, no hand-off views and no release; `runs/signoff.csv` holds
-`signoff-r16`'s figures. Of the own checks, `make clock-slew` passes and
-`make sram-slew` and `make clock-report` fail (table below); the others were
-not run on it. The table
-below is release 1.0.1's, and the one after it is main's layout.
-
-**Release 1.0** was commit 7714b3e, with the flow files of run `clean-46b`
-(`runs/clean-46b.rst`; later flow commits were pulled into that run, its
-`make` was restarted twice, and it passed sign-off only in a second `signoff
-run` once a stale pending row was removed, run `signoff-clean-46b`). Every
-figure below names the run that made it. Timing is sign-off's, on its own
-extraction with 5% OCV and propagated clocks. The SRAM has a typical-only
-Liberty view, so paths through it, power and IR drop are estimates, and its
-setup and hold figures are extrapolated past its tables (see Exceptions).
+**Main is signed off but not released.** Run `release-1.1` (record
+`runs/release-1.1.rst`) was `make signoff RUN=release-1.1` of commit
+92f5cca in a fresh clone with an empty `HOME`, on 8 threads with the ECO
+stage on 14, started once and never restarted. Its flow rebuilt every stage
+in 1 h 50 min, and sign-off ended in `SIGNOFF PASS irc_combiner: 30 passed;
+not applicable: frozen, rebuilt, levels, faults` with `--release`, its
+figures within the record of `runs/signoff.csv` (16 of 16) and the locked
+limits compared (3 of 3). Every other own check passed and the hand-off
+views were written, but the last step of `make signoff`, their read-back,
+failed: the `sb_*` output hold slack read 0.012 ns lower from the views
+than from sign-off at ff and 0.010 at tt, against a tolerance of 0.010 ns;
+the other 34 of the 36 port groups and corners agreed within 0.004 ns, 31 of
+them within 0.001 ns (record
+`runs/handoff-readback-release-1.1.rst`). The whole run took 2 h 35 min.
+So `make signoff` ended in `FAIL signoff: handoff-readback`, no release tag
+was made, and release 1.0.1 is still the only release. Every figure below
+is `release-1.1`'s unless the row names another run. Timing is sign-off's,
+on its own extraction with 5% OCV and propagated clocks. The SRAM has a
+typical-only Liberty view, so paths through it, power and IR drop are
+estimates, and its setup and hold figures are extrapolated past its tables
+(see Exceptions).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | 1.5 to 1 at 46% starting utilization, die 4,230,000 to 4,290,000 um2 | core 2,496.88 x 1,664.64 um (46.07%, 1.5000 to 1), die 2,530.00 x 1,686.40 um (4,266,592 um2, 1.5002 to 1) | `signoff-clean-46b`, floorplan check |
-| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.016 ns at ss, +3.070 at tt, +3.940 at ff (`func`); `shift` +19.68 ns at ss | `signoff-clean-46b` |
-| Hold | every corner, 0.05 ns uncertainty | WNS +0.067 ns at ff, +0.154 at tt, +0.399 at ss (both modes) | `signoff-clean-46b` |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss in either mode at any corner | `signoff-clean-46b` |
-| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench, CI, `signoff-clean-46b` |
-| Gate-level simulation | bench on synthesized and final netlists, from random starts through a minimum-length first reset | 22 of 22 items | `release-1.0.1-checks` (22 of 22 in `signoff-clean-46b` with 1.0's 12-cycle reset) |
-| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `signoff-clean-46b` |
-| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 42,993 synthesized; 53,530 placed, by class in `doc/plan.rst` | `grt-speed-d50`, `clean-46b` |
-| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps; skew target 0.27 ns at ss | sign-off's clock checks pass (16 of 16); `clk` register arrivals spread 0.968 ns at ss, 0.532 at tt, 0.348 at ff, so the 0.27 ns target at ss is missed; `axi_clk` registers 0.14 ns before the `clk` register mean at ss, 0.11 before at ff; SRAM clock pins within 0.15 ns of it | `signoff-clean-46b`, `make clock-report` on `clean-46b` |
-| SRAM inputs | every address, control and data pin driven beside the macro, 0.12 ns | 336 `buf_12` drivers; worst pin 0.082 ns at ss, 0.038 at ff, on sign-off's parasitics (`scripts/sram_slew.sh`, 440 pins, none over) | `clean-46b`, `driver-slew` |
-| ECO | few instances, only changed nets routed, `make eco` repeats it | two rounds: 383 and 23 instances, 508 and 59 nets (33 clock leaves); setup -0.80 to +0.02 ns on its own extraction; `make eco` on the saved routed database gave byte-identical databases | `clean-46b`, `eco-repeat-46b` |
-| Routing and DRC | signals on met1 to met4, clean decks and density | 0 router violations, 0 antenna nets, no overflow at global route; DRC 3 of 3 with the kit's density rules | `clean-46b`, `signoff-clean-46b` |
-| LVS | clean | 10 of 10 items, SRAMs as black boxes | `signoff-clean-46b` |
-| Hand-off views | read back against sign-off within 10 ps | all 36 port groups within 1 ps, setup and hold, both modes, three corners; every SPEF driver of a wire annotated | `release-1.0.1-checks` (1.0's views: up to 0.314 ns optimistic) |
-| Power, IR drop (estimates) | 3% static drop | 115 mW (52.4 mW of it the SRAMs, each at its Liberty power plus 5 mW); 0.29% (5.26 mV) on VDD, 0.29% on VSS | `signoff-clean-46b` |
-| Coverage | 90% lines and branches | coverage group 3 of 3; 99.85% lines and 99.04% branches in `signoff-eco4`, with the same RTL and bench | `signoff-clean-46b`, `signoff-eco4` |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20 (one equivalent mutant not counted); survivors in Known weaknesses | `signoff-clean-46b`, `mutants-1` |
-| CI | ends at global placement, aim 20 minutes | `make test` passed in a fresh clone with an empty `HOME` in 17 minutes, on a machine shared with a sign-off run; floorplan check and early sign-off pass | `make test` on commits 2eb8a17, 15e00a1 and e102e6c (17 min 36 s, beside a trial flow) |
+| Outline | 1.5 to 1 at 46% starting utilization, die 4,230,000 to 4,290,000 um2 | die 2,530.00 x 1,686.40 um (4,266,592 um2, 1.5002 to 1), the outline fixed at RTL freeze (46.30% starting utilization); goals 9 of 9 | `release-1.1`, floorplan check |
+| Core clock setup | 12.5 ns, every corner, 0.375 ns uncertainty | WNS +0.134 ns at ss, +2.554 at tt, +3.642 at ff (`func`); `shift` +18.90 ns at ss | `release-1.1` |
+| Hold | every corner, 0.05 ns uncertainty | WNS +0.059 ns at ff, +0.155 at tt, +0.392 at ss (both modes) | `release-1.1` |
+| Electrical | Liberty and SDC limits | 19 of 19 items: no slew, capacitance or fanout miss in either mode at any corner | `release-1.1` |
+| Timeslot | three bursts within 46,150 cycles | 44,824 cycles from strobe to last soft bit | bench, CI, `release-1.1` |
+| Gate-level simulation | bench on synthesized and final netlists, from random starts through a minimum-length first reset | 24 of 24 items | `release-1.1` |
+| Macros | eight 256x32, no 512x32 | 8 x 190,713 um2 = 1,525,700 um2 | `release-1.1` |
+| Size | about 38,000 placed cells, 76,000 ceiling on synthesis | 44,741 synthesized; **missed**: 63,535 placed cells (34,330 logic, 7,045 flops, 990 clock, 11,626 repair buffers, 9,325 antenna diodes, 103 hold, 116 tie) | `release-1.1`, `make cell-classes` |
+| Clock tree | port registers within 0.5 ns of the mean, clock slew at tt at most 150 ps; skew target 0.27 ns at ss | sign-off's clock checks pass (16 of 16): clock slew 133.9 ps at tt, port registers within 0.17 ns; **missed**: `clk` register arrivals spread 0.852 ns at ss (0.464 at tt, 0.296 at ff) against 0.27; no tree cell drives nothing | `release-1.1`, `make clock-report` |
+| SRAM inputs | every address, control and data pin driven beside the macro, 0.12 ns | 336 `buf_12` drivers; worst pin 0.080 ns at ss, 0.050 at tt, 0.037 at ff, on sign-off's parasitics (440 pins, none over) | `release-1.1`, `make sram-slew` |
+| ECO | few instances, only changed nets routed, `make eco` repeats it | two rounds; setup -0.23 to +0.13 ns on its own extraction; four launch registers on a `clkbuf_4` of their own, their clock pins at 0.051 to 0.055 ns at ss; databases byte-identical to those of `r17b`, the same stage on 6 threads | `release-1.1`, `r17b` |
+| Routing and DRC | signals on met1 to met4, clean decks and density | 0 router violations, antenna 1 of 1, DRC 3 of 3 with the kit's density rules | `release-1.1` |
+| LVS | clean | 10 of 10 items, SRAMs as black boxes | `release-1.1` |
+| Hand-off views | read back against sign-off within 10 ps | **missed**: `sb_*` output hold 0.012 ns lower from the views at ff and 0.010 at tt (pessimistic); the other 34 port groups and corners within 0.004 ns, setup everywhere within 0.001 ns | `release-1.1` |
+| Power, IR drop (estimates) | 3% static drop | 113.4 mW (52.4 mW of it the SRAMs, 22.7 mW the clock network); 0.25% (4.53 mV) on VDD | `release-1.1` |
+| Coverage | 90% lines and branches | 99.72% lines, 98.64% branches (coverage 3 of 3) | `release-1.1` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20; survivors in Known weaknesses | `release-1.1` |
+| CI | ends at global placement, aim 20 minutes | `.ci/run` passed in a fresh clone with an empty `HOME` in 40 minutes, beside the release run's flow; floorplan check and early sign-off pass | `.ci/run` at 6c90e7e |
 
-Main's layout (run `r16`, sign-off run `signoff-r16`, not signed off; picture
-`runs/r16-layout.png`):
+Release 1.0.1 (commit c24e427, tag `release-1.0.1`, record
+`runs/release-1.0.1.rst`) is the signed-off layout of the RTL before the
+repairs below:
+53,530 placed cells, `clk` register skew 0.968 ns at ss, setup +0.016 ns at
+ss, 115.2 mW.
 
-| Target | Specification | Measured on main | Run |
-|---|---|---|---|
-| Outline | die 4,230,000 to 4,290,000 um2 | die 2,530.00 x 1,686.40 um (4,266,592 um2), the outline fixed at RTL freeze; 46.30% starting utilization | `r16` (floorplan log), `signoff-r16` goals 9 of 9 |
-| Core clock setup | 12.5 ns, every corner | WNS +0.057 ns at ss, +2.633 at tt, +3.695 at ff (`func`); `shift` +19.01 ns at ss | `signoff-r16` |
-| Hold | every corner | WNS +0.052 ns at ff, +0.170 at tt, +0.419 at ss | `signoff-r16` |
-| Clock tree | clock slew at tt at most 150 ps | **missed**: 158.1 ps at the clock pins of the two registers that the ECO moved up the tree (2 of 7,045 pins); 14 of 16 clock items pass | `signoff-r16` |
-| Size | 76,000 ceiling on synthesis | 44,741 synthesized; 585,734 um2 of cells | `signoff-r16` |
-| Routing and DRC | clean | 0 router violations, DRC 3 of 3, LVS 10 of 10, antenna 1 of 1 | `signoff-r16` |
-| Power, IR drop (estimates) | 3% static drop | 117.3 mW (52.4 mW of it the SRAMs); 0.26% (4.70 mV) | `signoff-r16` |
-| Function | bench, coverage, mutants | bench 16 of 16, gate-level 24 of 24, 99.72% lines, 98.64% branches, mutants 28 of 30 and 17 of 20 | `signoff-r16` |
-| Own checks | SRAM inputs 0.12 ns; clock slew within the SDC; no idle tree cell | `make sram-slew` **fails**: `din0[3]` of region 2, half 1 at 0.144 ns at ss (1 of 440 pins; 0.090 at tt); `make clock-slew` passes (worst 0.548 ns at ss against 1.0); `make clock-report` **fails**: 695 clock tree cells drive nothing | own checks on `r16` with `signoff-r16`'s parasitics |
-| Hand-off views | read back within 10 ps | not made | |
+## What main changes from release 1.0.1
 
-## Release 1.0.1
-
-What changed from 1.0 to 1.0.1:
-
-1. The Liberty views carry sign-off's on-chip variation. OpenSTA's
-   `write_timing_model` sets the SDC's derates aside, so 1.0's setup and
-   hold arcs left out 5% of the clock insertion and of the path from the
-   pin, and read the boundary up to 0.314 ns optimistic. Each check arc is
-   now measured with the derates and the SDC's drivers, and the
-   clock-to-output tables hold the derated delays (integration notes, record
-   `runs/handoff-readback-clean-46b-derated.rst`).
-2. The SPEF goes with the physical netlist. Of the 1,007 drivers that
-   OpenSTA lists as unannotated on it, 2 are the supply ports and 1,005 drive
-   no wire (unread inputs, the tree's dummy loads, unused tie outputs, the
-   SRAMs' second read port and three clock delay buffers). The read-back now
-   sorts every listed driver and fails on one that drives a wire (it did on a
-   SPEF with one net taken out).
-3. The bench's first reset holds `rst_n` low for exactly 4 `clk` cycles and
-   `axi_rst_n` for 4 `axi_clk` cycles, both from the same instant, so
-   sign-off's gate-level runs from random starts test the minimum lengths.
-4. Generated documents and run records name the run and repository-relative
-   paths, and every script keeps its build folder under `build/`.
-5. `make handoff` puts the passing sign-off's reports and the own checks'
-   results in `reports/` beside the views, with an index that names the run,
-   the database and its SHA-256 and marks the estimates.
-6. `make signoff` signs off with `--release` against the recorded figures,
-   and fails unless the views read back within tolerance.
-
-## Repairs on main
-
-What main changes from 1.0.1, with its tests (all pass at the commit named
-at the end of this file; its layout, run `r16`, is not signed off):
+RTL and tests:
 
 1. RLS formats. The pass-A sums of Q x keep the accumulator's full width and
    x'h is formed exactly from two products per index, so only v saturates.
@@ -129,10 +70,10 @@ at the end of this file; its layout, run `r16`, is not signed off):
    up to 2 before the filter and the RLS. An update whose v saturates halves
    Q and keeps w. The update takes three more cycles at M = 4 and ends 5
    cycles before its deadline (plan, RLS engine; design review, RLS formats
-   review). On 60 bursts a point, the model now loses no decision from
+   review). On 60 bursts a point, the model loses no decision from
    LAMBDA 0xE000 up where a floating-point RLS keeps them all, against up to
-   60 of 60 bursts with a wrong decision before (`make sweep`, record
-   `runs/rls-formats.rst`).
+   60 of 60 bursts with a wrong decision in 1.0.1 (`make sweep` at f499b65,
+   record `runs/rls-formats.rst`).
 2. An overrun stops the RLS update in flight, so the next burst's RESIDUAL no
    longer takes the abandoned update's error.
 3. A status access whose handshake meets the first `clk` edge of a core
@@ -157,92 +98,83 @@ at the end of this file; its layout, run `r16`, is not signed off):
    the crossing resets, the status answer and a write whose handshake flop
    takes the fall of `axi_rst_n` just after the handshake edge while the
    registered reset takes it before (STATUS read 0x1 instead of 0x5 and
-   LAMBDA showed the write on the RTL before the repair), `make unit-rls` vectors in
-   which the limit on Q, the wide h and the saturation of v act, and the
-   training bench checks the regressor shift. Each new test failed on 1.0.1's
-   RTL or on a planted fault. Sign-off's function groups on main (`signoff
-   run --only lock,design,bench,coverage,mutants` at 7db9286, run `func13`):
-   bench 16 of 16, 99.72% of lines and 98.64% of branches, mutants 28 of 30
-   and 17 of 20.
+   LAMBDA showed the write on the RTL before the repair), `make unit-rls`
+   vectors in which the limit on Q, the wide h and the saturation of v act,
+   and the training bench checks the regressor shift. Each new test failed
+   on 1.0.1's RTL or on a planted fault.
 7. Documents: the interface states SB_OFFSET (88), address and strobe
    decoding, LEVEL after an overrun, TS_LOAD during a core reset, when a read
-   takes its value and the first strobe after a reset; the plan states the
-   last overrun edge, 511 in normalization, the hypotheses with b(n) = 1 and
-   the RLS seeds; the integration notes state the asynchronous clear of the
-   `sb_*` register; the power figures give the SRAMs' 52.4 mW.
-8. Flow: main uses 1.0.1's clock and reset steps again. The planned clock
-   and reset trees (work that cut the `clk` tree from 881 to 446 cells and its
-   power at tt from 27.6 to 15.1 mW in trial `clock-f1`) stopped at their own
-   reset-tree slew check on the repaired RTL (run `r11a`) and had never
-   reached a final database; they are in `flow/planned_trees`, outside the
-   build, and run at commit 8f3c63e (records `runs/clock-trials-1.1.rst`,
-   `runs/clock-f1.rst`).
-9. Flow for the repaired netlist: the floorplan sizes the outline from the
-   area at RTL freeze, so the die stays at the locked 2,530.00 x 1,686.40 um;
-   global placement is routability- and timing-driven (global routing of the
-   repaired netlist overflowed in one strip with the 1.0.1 placement, run
-   `r13`); and the ECO stage may move the clock pin of a register that
-   launches a failing path one or two tree levels up, and enlarge a clock
-   delay buffer whose loads are slow, in its second round (record
-   `runs/repair-layout.rst`).
+   takes its value, when a write takes effect and is answered, and the first
+   strobe after a reset; the plan states the last overrun edge, 511 in
+   normalization, the hypotheses with b(n) = 1, the RLS seeds and what Q
+   does near full scale; the integration notes state the asynchronous clear
+   of the `sb_*` register; the power figures give the SRAMs' 52.4 mW.
+
+Flow (record `runs/repair-layout.rst`):
+
+8. The floorplan sizes the outline from the area at RTL freeze, so the die
+   stays at the locked 2,530.00 x 1,686.40 um, and global placement is
+   routability- and timing-driven (global routing of the repaired netlist
+   overflowed in one strip with the 1.0.1 placement, run `r13`).
+9. The clock tree is built without dummy loads.
+10. The ECO stage removes clock buffers that drive nothing; gives a register
+    that launches a failing setup path a `clkbuf_4` of its own on a tree net
+    one or two levels above its leaf, and stops if a moved clock pin reads
+    more than 0.20 ns at ss; sizes up clock delay buffers whose loads are
+    slow; routes an SRAM input net over its 0.12 ns limit inside one guide
+    box between pin and driver; and buffers an SRAM read data net over 90%
+    of its load limit beside the macro.
+11. The ECO stage's former last step, `flow/retired/eco_sweep.tcl`, removed
+    the `scan_out` tie buffers that `flow/scan_stitch.tcl` left in the 1.0.1
+    layout. The stitch script now removes them itself, and the sweep removed
+    nothing on the repaired netlist (`r14b`, `r16`). It is outside the build
+    and CI, and ran in the flow up to commit e728649 (`make eco-sweep`).
+    The planned clock and reset trees (`flow/planned_trees`) are outside the
+    build too, and ran at commit 8f3c63e (records `runs/clock-trials-1.1.rst`,
+    `runs/clock-f1.rst`).
 
 ## Status
 
-Closed: release 1.0.1's RTL (frozen at commit 485d110), model and bench;
-main's functional repairs in RTL, model, bench and documents (see above),
-with `make test` passing; the specified
-outline, with its derivation in `doc/plan.rst` and its check in CI; the SRAM
-input drivers; the designed clock tree; the port buffers at their ports; the
-ECO stage on the router's saved database, in rounds of one session each,
-which repairs on its own extraction and routes only the nets that it
-changes; the CI flow ending at global placement with the floorplan check and
-the early sign-off; sign-off with the kit's density rules; `make signoff`
-from a clean clone with SIGNOFF PASS (run `signoff-clean-46b`); release
-1.0.1, one plain `make signoff` of commit c24e427 with `--release` that
-rebuilt 1.0's layout byte for byte and passed every step (run
-`release-1.0.1b`); the hand-off views of that layout: GDS, abstract
-LEF, Liberty for ss, tt and ff with sign-off's derates, the logical and
-supply netlists, SPEF for each corner, a standalone SDC for each mode and
-corner whose port delays and slacks equal the project's SDC's within 1 ps,
-and the sign-off reports; each view's log names the database, its SHA-256
-and the commit; the views of `clean-46b` written again at 1c2399d read back
-within 1 ps of sign-off (`runs/handoff-readback-clean-46b-derated.rst`); the
-generated tables of `doc/integration.rst` come from `clean-46b` and
-`signoff-clean-46b`, whose layout `release-1.0.1` repeated byte for byte.
+Closed: SIGNOFF PASS of main's layout with `--release`, from one plain
+`make signoff` of commit 92f5cca in a fresh clone (run `release-1.1`),
+with every own check but the views' read-back passing in the same run
+(scan shift, clock report,
+clock power, clock slew, SRAM slew, cell classes, the floorplan check, the
+X check and the checks' bad inputs); its hand-off views (GDS, abstract LEF,
+Liberty for ss, tt and ff with sign-off's derates, the logical and physical
+netlists, SPEF for each corner, a standalone SDC for each mode and corner,
+and the sign-off reports), written in that run; the repaired RTL, model and
+bench with `make test` passing; the specified outline, with its derivation
+in `doc/plan.rst` and its check in CI; the SRAM input drivers; the ECO stage
+on the router's saved database, in rounds of one session each, which
+repairs on its own extraction and routes only the nets that it changes; the
+generated tables of `doc/integration.rst`, from `release-1.1`.
 
-Open: SIGNOFF PASS and a release of main's repaired RTL. Its layout (run
-`r16`) passes every sign-off group but `clocks`: the ECO stage's move of two
-launch registers' clocks one tree level up (which closes setup at ss, from
--0.08 to +0.06 ns on its own extraction) leaves 158.1 ps of clock slew at tt
-on their clock pins, against 150 ps. One SRAM input (`din0[3]` of region 2,
-half 1) stays at 0.144 ns at ss against the run-time Liberty's 0.12 ns, so
-the own check `make sram-slew` fails, and `make clock-report` fails on 695
-clock tree cells that drive nothing (1.0.1's tree steps); the hand-off views
-and `make signoff` with `--release` from a clean checkout were not run on
-main. The planned clock and reset trees are outside
-the build (`flow/planned_trees`). The designed tree misses its own skew
-target of 0.27 ns at ss (the `clk` register arrivals spread 0.968 ns on
-sign-off's extraction of the 1.0.1 layout), though sign-off's clock, hold
-and port-budget checks pass; ECO rounds after the second stop in the resizer
-(RSZ-0074 in `r16`, signal 11 in `r14c`), so the stage runs two; in the
-1.0.1 layout the `scan_out` tie buffers are removed by the ECO stage's sweep
-and three clock delay buffers drive nothing (Known weaknesses). The sweep
-removes nothing on main's layouts (`r14b`, `r16`) and stays in the flow.
+Open: a release of main. The views' read-back fails its 10 ps tolerance on
+the `sb_*` output hold, by 2 ps at ff and at the limit at tt, with the views
+pessimistic; the cause was not traced (the views' clock-to-output arcs
+carry the late derated delay divided by 1.05, see Known weaknesses), so
+`make signoff` fails and no release was tagged. The row stands in
+`signoff/pending` as the project's own. Two targets that sign-off does not
+judge are missed, as the table shows: the block has 63,535 placed cells
+against about 38,000 (9,325 of them antenna diodes and 11,626 repair
+buffers), and the `clk` register arrivals spread 0.852 ns at ss against the
+tree's 0.27 ns target, though hold and the port budgets pass at every
+corner. The planned clock and reset trees are outside the build
+(`flow/planned_trees`). The Known weaknesses below stay open.
 
-What was run for these figures: `clean-46b` (flow, repeated byte for byte by `release-1.0.1` and `release-1.0.1b`), `signoff-clean-46b`, `release-1.0.1-checks` and `release-1.0.1b`
-(every sign-off group, both modes, three corners), the own checks that
-`make signoff` runs after sign-off, `make handoff`, `make eco` (`eco-repeat-46b`, up to the ECO stage's result). The lock
-comparison ran from the project checkout (`signoff run --only lock`, 2 of 2).
-
-The figures of "Repairs on main" come from the bench and unit runs at
-commits b175078, 46dad96 and 7db9286 (`func13`) and from `make sweep` at
-f499b65, as their records say. The figures of main's layout come from run
-`r16` (`make final` at 01af170, `make eco` at b31a8af) and its sign-off
-`signoff-r16` from the checkout at c649d95, whose flow, constraint and RTL
-files equal b31a8af's; the flow runs of the repaired RTL are in
-`runs/repair-layout.rst`. `.ci/run` passed in a fresh clone with an empty `HOME` at d7da2e8 (35 min,
-run alone; global placement is now timing-driven), whose files differ from main's only in documents and
-records.
+What was run for these figures: run `release-1.1` (the flow, `signoff run --release` with every
+group in both modes at three corners, the own checks that `make signoff`
+runs after sign-off, `make handoff` and the read-back), at commit 92f5cca;
+`make picture` on its final database (`doc/layout.png`); `make
+integration-tables` on it (`doc/clocks.rst`, `doc/pins.rst`,
+`doc/power.rst`, `doc/scan.rst`); and `.ci/run` at 6c90e7e, whose files
+differ from 92f5cca's only in documents. The runs
+that led to the layout, `r16`, `e17`, `r17`, `signoff-r17` and `r17b`, are
+in `runs/repair-layout.rst`. The figures of the functional repairs come from
+the bench and unit runs at commits b175078, 46dad96 and 7db9286 (`func13`)
+and from `make sweep` at f499b65, as their records say; sign-off's function
+groups in `release-1.1` gave the same bench, coverage and mutant figures.
 
 `irc_combiner` is the only level, so flat timing across a hierarchy does not
 apply.
@@ -328,7 +260,10 @@ apply.
   divided by 1.05, so they equal sign-off's only where the chip gives the
   block's cell the same 0.95 and 1.05 cell-delay derates that the hand-off
   SDC sets (integration notes). One table cannot carry both the early and
-  the late delay.
+  the late delay. On main's layout the `sb_*` output hold reads 0.012 ns
+  lower from the views than from sign-off at ff and 0.010 at tt (run
+  `release-1.1`), over the read-back's 10 ps tolerance, where release 1.0.1
+  read within 1 ps; the cause was not traced.
 - When the balance step moves an SRAM clock pin up the tree, the tree
   step's delay buffer that drove it can be left driving nothing (`r17`:
   `delaybuf_8_clk` and `delaybuf_27_clk`, and `delaybuf_9_clk` behind
